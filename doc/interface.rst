@@ -1,0 +1,323 @@
+Khiva-CCF interface
+===================
+
+This document gives what is seen at the ports and registers of ``ccf_top``
+and ``ccf_tile``. Times are in cycles of the clock named for each interface.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, at least 4 cycles
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - four towers per beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - register
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of the external frame
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - one word per cluster
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - register
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - drives the output register's enable directly
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last word of a frame
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - bus clock
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - bus reset, active low, at least 8 cycles
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs; ``hburst`` and ``hprot`` are not used
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode
+   * - ``scan_in[K-1:0]``, ``scan_out[K-1:0]``
+     - in, out
+     - ``K`` = 33
+     -
+     - scan chains; ``scan_out`` is tied low in the RTL
+
+Input stream
+~~~~~~~~~~~~
+
+A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 during a core reset, while
+the pipeline is stalled, while the input unit inserts zero beats after an
+early ``s_axis_tlast``, and at a frame boundary while ``RUN`` is 0.
+
+Output stream
+~~~~~~~~~~~~~
+
+A word moves at a rising edge of ``clk`` where ``m_axis_tvalid`` and
+``m_axis_tready`` are both 1. ``m_axis_tvalid`` is 0 during a core reset.
+Once ``m_axis_tvalid`` is 1 the word and ``m_axis_tlast`` hold until the word
+moves. The words of a frame leave in the order given in the specification
+(section Collection), and frames leave in the order in which they were
+accepted.
+
+Tile ports
+----------
+
+All signal pins of ``ccf_tile`` are on its south edge. Every input is
+registered inside the tile before use, except ``stall``, which reaches the
+clock-gate enables directly, and ``clu_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline
+   * - ``bcast_valid``
+     - in
+     - 1
+     - a calibrated beat is present
+   * - ``bcast_frame``
+     - in
+     - 1
+     - bank select (frame number bit 0)
+   * - ``bcast_beat``
+     - in
+     - 6
+     - beat index
+   * - ``bcast_data``
+     - in
+     - 128
+     - calibrated S and C of four towers
+   * - ``thr_s``, ``thr_c``
+     - in
+     - 16 each
+     - active thresholds, latched with beat 0
+   * - ``tile_id``
+     - in
+     - 4
+     - {R, C}, tied per instance at the top
+   * - ``stall``
+     - in
+     - 1
+     - freeze, from the central ``stall_q`` copy
+   * - ``clu_valid``
+     - out
+     - 1
+     - a record is present
+   * - ``clu_ready``
+     - in
+     - 1
+     - the collector takes the record
+   * - ``clu_data``
+     - out
+     - 46
+     - record (specification, section Records)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 2
+     - scan chains; ``scan_out`` is tied low in the RTL
+
+A beat reaches the tile when ``bcast_valid`` is 1 and ``stall`` is 0 at a
+rising edge. While ``stall`` is 1 the tile changes no register.
+
+Registers
+---------
+
+The registers are reached over AHB-Lite at word addresses. Only word
+transfers (``hsize`` = 2) at aligned addresses are served. Any other size, an
+unaligned address, an unmapped address, a write to a read-only register, or a
+table access while the core is not idle ends with ERROR and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 ``RUN``, bit 1 ``IDLE``, bit 2 ``STALL`` (``stall_q``),
+       bits 15:8 ``N_TILES``
+   * - 0x0008
+     - ``THR_S``
+     - RW
+     - 0
+     - bits 15:0 S threshold
+   * - 0x000C
+     - ``THR_C``
+     - RW
+     - 0
+     - bits 15:0 C threshold
+   * - 0x0010
+     - ``FRAMES``
+     - RO
+     - 0
+     - frames whose last beat was accepted or inserted
+   * - 0x0014
+     - ``CLUSTERS``
+     - RO
+     - 0
+     - non-empty words written into the output FIFO
+   * - 0x0018
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - cycles with ``stall_q`` = 1
+   * - 0x001C
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - early and missing ``s_axis_tlast``, one count each
+   * - 0x1000 to 0x17FC
+     - ``CAL``
+     - RW, idle only
+     - kept
+     - 512 words; word n = (address - 0x1000) / 4 is bank n / 64, address
+       n mod 64; bits 27:12 gain, bits 11:0 pedestal, bits 31:28 read 0
+   * - 0x2000 to 0x2FFC
+     - ``GRID``
+     - RW, idle only
+     - kept
+     - 1024 words; word n = (address - 0x2000) / 4 is grid point
+       i = n / 32, j = n mod 32; bits 15:0 energy, bits 31:16 emf
+
+Counters are 32 bits, count from 0 after a core reset and wrap. Unused bits
+of every register read 0, and a write ignores them.
+
+Access timing
+-------------
+
+The AHB-Lite slave holds one request register. A transfer's address phase is
+taken when ``hsel``, ``htrans[1]`` and ``hready`` are 1. The slave then holds
+``hreadyout`` low through the data phase while the command crosses to the
+core by a four-phase handshake and the response comes back. An OKAY response
+ends with one cycle of ``hreadyout`` = 1 and ``hresp`` = 0, with read data on
+``hrdata``. An ERROR response takes two cycles with ``hresp`` = 1, the first
+with ``hreadyout`` = 0. IDLE and BUSY transfers get a zero-wait OKAY.
+
+A read returns the register's value in the core cycle in which the core
+carries out the command. A write takes effect in that cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table access while ``RUN`` is 1, or while a frame is in flight
+     - ERROR, no effect on the table
+   * - table access while the output FIFO is full and ``stall_q`` is 1, core
+       idle
+     - served at the addressed word
+   * - ``RUN`` cleared in the middle of a frame
+     - the frame's remaining beats are accepted, then ``s_axis_tready`` is 0
+   * - threshold write while a frame is in flight
+     - OKAY; the frame keeps the thresholds it started with, and the next
+       frame whose beat 0 is accepted uses the new value
+   * - counter read in the cycle of an increment
+     - the value before the increment
+   * - core reset while no access is pending
+     - the next access is served once the slave has seen the core out of
+       reset; an access that starts while the slave sees the core in reset
+       ends with ERROR
+   * - core reset while an access is pending and before the slave has seen
+       the acknowledge
+     - ERROR; a table write may or may not have taken effect, and every
+       register is at its reset value
+   * - core reset after the slave has seen the acknowledge
+     - the response taken before the reset (OKAY with the value read, or the
+       ERROR decided before the reset)
+   * - bus reset while an access is pending
+     - the access is abandoned; the core finishes the command it started
+       (a write takes effect) and nothing is returned
+   * - both resets together
+     - as each alone; after both have ended the first access is served
+       normally
+   * - early ``s_axis_tlast``
+     - one framing error; zero beats complete the frame
+   * - missing ``s_axis_tlast``
+     - one framing error; beats through the next ``s_axis_tlast`` are
+       discarded
+   * - ``s_axis_tlast`` late (at an index past the last beat)
+     - as missing ``s_axis_tlast``

@@ -1,0 +1,453 @@
+Khiva-CCF specification
+=======================
+
+Khiva-CCF finds clusters in the frames of a dual-readout calorimeter. A frame
+covers a region of 16 x 16 towers, and each tower carries an unsigned 14-bit
+scintillation sample (S) and an unsigned 14-bit Cherenkov sample (C). The top
+level calibrates every sample, broadcasts each calibrated beat to sixteen
+identical tiles, collects the clusters that the tiles find, corrects each
+cluster's energy through a 32 x 32 grid and sends one 64-bit word per cluster.
+The block is an ASAP7 hard macro closed at 941 ps (SS, 0.63 V, 100 C). The
+bus clock of the AHB-Lite port runs at 250 MHz, asynchronous to the core clock.
+
+The ports and registers are given in the interface description. This document
+gives the structure, the arithmetic, the pipeline and the rules that the
+reference model and the RTL share.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``N_TILES``
+     - 16
+     - tiles, in rows of four; 12 is the only other legal value
+   * - tower rows
+     - ``N_TILES``
+     - a frame has ``N_TILES`` rows of 16 towers
+   * - beats per frame
+     - 4 x ``N_TILES`` (64)
+     - one beat every cycle
+   * - scan chains ``K``
+     - 2 x ``N_TILES`` + 1 (33)
+     - two through each tile, one on ``hclk``
+
+``N_TILES`` is a constant of the package ``ccf_pkg``. The tile is
+instantiated without parameters, so every tile is the same hardened macro.
+
+Data flow
+---------
+
+Frame and beat order
+~~~~~~~~~~~~~~~~~~~~
+
+Towers are numbered in scan order, t = 16 x row + column, with row 0 at the
+top of the frame and column 0 at the left. Beat b carries towers 4b to 4b+3,
+so beat b covers tower row b / 4 and columns 4 x (b mod 4) to
+4 x (b mod 4) + 3. Lane k of a beat (``tdata[32k+31:32k]``) holds tower
+4b + k, with S in bits 13:0 and C in bits 29:16. Bits 15:14 and 31:30 of every
+lane are ignored.
+
+Tiles are numbered tile = 4 x R + C, where R is the tile row and C the tile
+column. Tile (R, C) owns tower rows 4R to 4R+3 and tower columns 4C to 4C+3,
+so the beat with b mod 4 = C and b / 4 in 4R to 4R+3 carries one row of its
+own towers.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - I0
+     - ``ccf_input``
+     - input register, beat index, framing
+   * - I1
+     - ``ccf_calibrate``
+     - eight calibration reads at the beat index of the I0 register
+   * - I2
+     - ``ccf_calibrate``
+     - subtract the pedestal, clamp at zero
+   * - I3, I4
+     - ``ccf_calibrate``
+     - 14 x 16 multiply by the gain, in two stages
+   * - I5
+     - ``ccf_calibrate``
+     - round half up to 16 bits; broadcast source register
+   * - B1
+     - ``ccf_broadcast``
+     - one register at the foot of each tile column
+   * - T0
+     - ``ccf_tile``
+     - tile input register (all 136 broadcast bits)
+   * - T1
+     - ``ccf_tile``
+     - capture of own towers and halo into the frame's bank
+   * - P1 to P5
+     - ``ccf_tile``
+     - seeds, 3 x 3 sums, pairing, record buffer
+   * - C1, C2
+     - ``ccf_collect``
+     - column collectors, final collector
+   * - K1 to K7
+     - ``ccf_correct``
+     - grid address and read, interpolation along S, then along C, rounding
+   * - O
+     - ``ccf_output``
+     - output FIFO and the ``m_axis`` register
+
+Calibration
+~~~~~~~~~~~
+
+The calibration tables are eight single-port memories of 64 words, one for
+each pair of channel (S or C) and lane (0 to 3). Bank number
+``4 x channel + lane`` holds, at address b, the word for the tower that lane
+carries in beat b. The word is ``{gain[15:0], pedestal[11:0]}``, with the gain
+in Q2.14 (16384 is 1.0).
+
+For a sample x with pedestal p and gain g::
+
+    d   = max(x - p, 0)                      14 bits
+    cal = (d * g + 8192) >> 14               16 bits
+
+The largest value is (16383 x 65535 + 8192) >> 14 = 65531, so ``cal`` never
+saturates and needs no clamp.
+
+Broadcast
+~~~~~~~~~
+
+Each calibrated beat goes to every tile as 136 bits: ``bcast_valid``,
+``bcast_frame`` (the frame number's lowest bit, which selects the tile bank),
+``bcast_beat[5:0]`` and ``bcast_data[127:0]``. Lane k of ``bcast_data`` holds
+the calibrated S value in bits 32k+15:32k and the calibrated C value in bits
+32k+31:32k+16.
+
+The top also drives ``thr_s`` and ``thr_c`` to every tile from an active pair
+of registers. The active pair is loaded from the programmed thresholds when
+beat 0 of a frame is accepted into I0, and holds until beat 0 of the next
+frame. A threshold write therefore applies from the first frame whose beat 0
+is accepted after the write.
+
+Tile capture
+~~~~~~~~~~~~
+
+Tile (R, C) holds tower rows 4R-1 to 4R+4 and columns 4C-1 to 4C+4, a 6 x 6
+window of its own 4 x 4 towers and a one-tower halo. It holds two banks of
+36 towers x 2 channels x 16 bits, selected by ``bcast_frame``. From a beat of
+tower row r in 4R-1 to 4R+4 it captures:
+
+- all four lanes when b mod 4 = C,
+- lane 3 when b mod 4 = C-1 (halo column 4C-1),
+- lane 0 when b mod 4 = C+1 (halo column 4C+4).
+
+Halo towers outside the frame (row -1, row ``N_TILES``, column -1 and
+column 16) read as zero. The tile latches ``thr_s`` and ``thr_c`` into the
+bank's threshold pair when it captures beat 0.
+
+The tile starts processing a bank when it captures the last beat that the
+bank needs: beat 16R+19, or beat 4 x ``N_TILES`` - 1 for the last tile row.
+Tile rows therefore complete at beats 19, 35, 51 and 63.
+
+Seeds
+~~~~~
+
+A tower is a seed of a map (S or C) when its value is strictly greater than
+that map's threshold, strictly greater than each of its eight neighbours that
+come earlier in scan order, and greater than or equal to each neighbour that
+comes later. Neighbour (r+dr, c+dc) is earlier when dr < 0, or dr = 0 and
+dc < 0. Halo towers outside the frame count as zero.
+
+Seeds are found for the 16 own towers only. The test between two neighbours
+is the complement of the same test seen from the other tower, so one
+comparator serves each neighbour pair and two neighbours are never both
+seeds. The four towers of a 2 x 2 quadrant are all neighbours of each other,
+so each quadrant holds at most one seed of each map and a tile at most four
+S seeds. The checkerboard frame, with peaks on every even row and column,
+reaches this bound. Nothing is ever selected or dropped.
+
+Sums
+~~~~
+
+Each own tower has a 3 x 3 sum in each map: its value plus its eight
+neighbours' values, with towers outside the frame as zero. A sum is 20 bits
+and never overflows (9 x 65,535 < 2^20). The largest sum from calibrated data
+is 9 x 65,531 = 589,779.
+
+Pairing
+~~~~~~~
+
+Each S seed at own tower (r, c) is paired with the C seed of the largest C
+sum among the own towers (r+dr, c+dc), with dr and dc in -1 to 1, the tower
+itself included. Ties go to the tower that comes first in scan order. When
+the window holds no C seed, the cluster takes the C sum centred on the S seed.
+
+The window is clipped to the tile's own towers, because the one-tower halo
+does not hold a halo tower's neighbours and so no C seed is known there. A C
+seed in the neighbouring tile is never paired. This is a limitation at tile
+borders: an S seed at global (3, 3) with a C seed of sum 40,000 at (4, 4) in
+tile 5 and one of 1,000 at (2, 2) in tile 0 is paired with (2, 2).
+
+Records
+~~~~~~~
+
+A tile returns one record per S seed, in scan order of the seed, or one empty
+record when it has no S seed. The last record of the frame is flagged. A tile
+therefore returns one to four records per frame.
+
+.. list-table:: Tile record ``clu_data[45:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - S sum at the seed
+   * - 39:20
+     - paired C sum
+   * - 41:40
+     - seed column inside the tile (0 to 3)
+   * - 43:42
+     - seed row inside the tile (0 to 3)
+   * - 44
+     - empty (no S seed; all other fields zero)
+   * - 45
+     - last record of the tile for this frame
+
+A record moves at a rising edge of ``clk`` where ``clu_valid``, ``clu_ready``
+and not ``stall`` are all 1. ``clu_valid`` and ``clu_data`` come from tile
+registers. After a move the tile shows its next record in the next cycle, or
+lowers ``clu_valid`` after the last one. A tile holds its records until they
+are collected. An assertion in the tile checks that no record is overwritten
+by the next frame's records before it is collected.
+
+Collection
+~~~~~~~~~~
+
+Records are collected in frame order and, inside a frame, in tile order 0 to
+``N_TILES`` - 1. A column collector at the foot of each tile column (C1)
+takes the records of its four tiles, and the final collector (C2) takes the
+columns in turn. The collectors move one record per cycle and switch between
+tiles and frames without a lost cycle, because at 64 records a frame the
+collector is busy in every cycle.
+
+Empty records are dropped. A frame with at least one cluster sends its
+clusters in tile order and, inside a tile, in the tile's order. A frame with
+no cluster sends one empty word. The final collector holds one record back,
+so that the frame's last word can carry ``m_axis_tlast``.
+
+Correction
+~~~~~~~~~~
+
+The correction grid holds 32 x 32 words ``{emf[15:0], energy[15:0]}``. For a
+cluster with sums s (S) and c (C)::
+
+    i  = s[19:15]        j  = c[19:15]
+    ws = s[14:7]         wc = c[14:7]         (units of 1/256)
+
+Grid point (i, j) is stored in bank ``{i[0], j[0]}`` at address
+``{i[4:1], j[4:1]}``, so the four corners (i, j), (i+1, j), (i, j+1) and
+(i+1, j+1) lie in four different banks and are read in one cycle. Since a sum
+is at most 589,779, i and j never exceed 17 and i+1 and j+1 stay in the grid.
+No clamp is built.
+
+Each of energy and emf is interpolated in the same way, first along S with a
+truncated result, then along C with rounding half up. With G(i, j) the field
+at grid point (i, j)::
+
+    a0  = (G(i, j)   * (256 - ws) + G(i+1, j)   * ws) >> 8
+    a1  = (G(i, j+1) * (256 - ws) + G(i+1, j+1) * ws) >> 8
+    out = (a0 * (256 - wc) + a1 * wc + 128) >> 8
+
+Every intermediate value fits its width without overflow: a0 and a1 are at
+most 65,535, and out is at most 65,535.
+
+Output word
+~~~~~~~~~~~
+
+.. list-table:: ``m_axis_tdata[63:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - corrected energy
+   * - 31:16
+     - electromagnetic fraction
+   * - 35:32
+     - seed tower column in the frame (0 to 15)
+   * - 39:36
+     - seed tower row in the frame (0 to ``N_TILES`` - 1)
+   * - 47:40
+     - frame number, bits 7:0
+   * - 48
+     - empty (the frame has no cluster; bits 39:0 are zero)
+   * - 63:49
+     - zero
+
+The frame number counts the frames sent since the core reset, from 0.
+``m_axis_tlast`` marks the frame's last word.
+
+Framing
+-------
+
+The input unit counts accepted beats from 0 and takes ``s_axis_tlast`` as
+the end of the external frame.
+
+- A beat with index 4 x ``N_TILES`` - 1 and ``s_axis_tlast`` = 1 ends the
+  frame normally.
+- An early ``s_axis_tlast`` (at an index below 4 x ``N_TILES`` - 1) ends the
+  external frame. The unit counts one framing error, holds
+  ``s_axis_tready`` low and inserts beats with every sample 0 up to index
+  4 x ``N_TILES`` - 1. The frame is processed as if those towers were zero.
+- A missing ``s_axis_tlast`` at index 4 x ``N_TILES`` - 1 ends the frame at
+  that beat and counts one framing error. The unit then accepts and discards
+  beats up to and including the next beat with ``s_axis_tlast`` = 1. The beat
+  after it starts a new frame.
+
+A core reset in the middle of an external frame is recovered at the next
+frame boundary. The unit restarts at index 0 with the next beat, meets an
+early ``s_axis_tlast``, completes that frame with zero beats, and is aligned
+from the next frame on.
+
+Run control and tables
+----------------------
+
+``RUN`` in ``CTRL`` starts and stops the input. When ``RUN`` is cleared in
+the middle of a frame, the input unit accepts beats through the frame's last
+beat and then holds ``s_axis_tready`` low until ``RUN`` is set. When the
+input is inserting zero beats or discarding beats, it finishes that first.
+
+The core is idle when ``RUN`` is 0, the input unit stands at a frame
+boundary and no frame is in flight. A frame is in flight from the acceptance
+of its beat 0 into I0 until its last word is written into the output FIFO.
+The output FIFO may still hold words while the core is idle.
+
+Tables can be read and written only while the core is idle. Otherwise the
+access ends with an ERROR response and has no effect. A granted table access
+overrides the frozen-address selection of both memory wrappers, so an access
+while ``stall_q`` is 1 (the FIFO full with ``m_axis_tready`` low) reaches the
+addressed word.
+
+Stall
+-----
+
+One register, ``stall_q``, freezes the whole pipeline upstream of the output
+FIFO. It is built as three copies with one next state, kept apart in
+synthesis: a central copy at the middle of the tile array that drives the 16
+tile ``stall`` pins and the south strip (B1 and C1), a west copy for I0 to I5,
+and an east copy for C2 and K1 to K7.
+
+The next state is ``fifo_count_q >= 7``, where ``fifo_count_q`` is the
+registered occupancy of the 8-word output FIFO. At most one more word is
+written in the cycle in which the stall rises, so the FIFO never holds more
+than 8 words. An assertion in ``ccf_output`` checks the bound.
+
+While ``stall_q`` is 1, no pipeline register upstream of the FIFO changes and
+no internal handshake completes. The FIFO keeps draining into ``m_axis``.
+``s_axis_tready`` is a register of its own, loaded from the inverted next
+state of the stall together with the framing and run conditions.
+
+A frozen memory stage must keep its read data. The kit's memory drives X on
+``rd_out`` after an edge with the chip enable low, and latches its address on
+every edge. While frozen, each memory therefore keeps its chip enable high and
+is addressed with the address whose data is on ``rd_out``, selected by the
+local stall copy. The read repeats and returns the same word. An assertion in
+each wrapper checks that address, chip enable and read data hold while
+frozen.
+
+``m_axis_tready`` drives the output register's enable directly and is never
+registered first, so a word is never sent twice and the rate is not halved.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 0.941 ns
+     - 10 ns
+     - core, tiles, memories
+   * - ``hclk``
+     - 4.0 ns
+     - 10 ns
+     - AHB-Lite slave and its half of the handshake
+
+The clocks are asynchronous. Every enabled register group is behind the clock
+gate wrapper ``ccf_clock_gate`` (``ICGx1`` with ``SE`` on ``scan_en``).
+
+Resets
+------
+
+Both resets are active low and synchronous. ``ccf_reset_sync`` passes each
+through two flops of its own clock domain, and ``test_mode`` selects the raw
+reset instead. The synchronized core reset reaches the tiles through one
+register stage at the top and one inside each tile. Every clock-gate enable
+of a register group that has a reset includes the reset, so a reset reaches
+every gated register whatever the stall and the functional enables do.
+Registers without a reset (the tile banks, data stages, the memory
+wrappers' data and the core's response register) are gated by their load
+enables alone.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset returns configuration and counters to their reset values,
+clears every pipeline valid, holds ``s_axis_tready`` and ``m_axis_tvalid``
+low and empties the output FIFO. The memories keep their contents.
+Every AHB access that needs the core ends with ERROR while the core is in
+reset (see the interface description for each case).
+
+Bus reset alone
+~~~~~~~~~~~~~~~
+
+A bus reset clears the AHB-Lite slave and the request of the handshake. The
+command and data registers have no reset and change only while the
+acknowledge is low, so a command that the core is carrying out stays stable.
+The core finishes it, raises and lowers the acknowledge, and keeps its own
+state.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 4 cycles of ``clk``. Two cycles let the
+first synchronizer flop capture a clean low level even after a metastable
+first sample, and the synchronized reset then lasts at least as long as the
+raw one and crosses the reset pipeline to the tiles unchanged in length.
+The remaining cycles are margin for the reset pipeline.
+
+``hresetn`` must be low for at least 8 cycles of ``hclk`` (32 ns). A command
+that the core had started before the bus reset must end and the
+acknowledge must rise and fall before the slave can issue a new command. The
+core starts a command at most 3 ``clk`` cycles after its request
+synchronizer shows it, finishes it within 4 more and lowers the acknowledge
+3 cycles after seeing the request low, about 12 ns in all, and the bus side
+needs 2 ``hclk`` cycles to see the acknowledge fall.
+
+Scan
+----
+
+Full scan uses the kit's SDFH flops, so every reset in the design is
+synchronous. A tile has two chains. The top has ``K`` chains: chains 2t and
+2t+1 pass through a share of the top's own core flops and through tile t's
+chains 0 and 1, and chain ``K`` - 1 holds the ``hclk`` flops. The RTL carries
+the scan ports, with outputs tied low, and the scan flops and chains are
+inserted after synthesis.
+
+Latency
+-------
+
+From the acceptance of a frame's last beat to the transfer of its last word,
+without backpressure, the planned latency is about 50 cycles: 9 to the tile
+bank, 6 in the tile, up to 20 for the last tile row's records, 2 of
+collection, 8 of correction and 2 of output. The limit is 96 cycles.
