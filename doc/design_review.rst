@@ -1,0 +1,201 @@
+Khiva-CCF design review
+=======================
+
+The plan was reviewed against the requirements before design work, and a
+second reading of the plan added six cases (D1 to D6). Each row gives the
+failing case, its severity, the fix in the design or the reason for none, and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=review`` and so on).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - R1
+     - Beat 5 is read at address 5, the beat counter moves to 6 and the stall
+       rises. The macro latches its address on every edge, so the frozen
+       read returns word 6, or X with the chip enable low, and towers 20 to
+       23 are calibrated with the words of towers 24 to 27.
+     - serious
+     - Reads issue from a stage register. While frozen, each memory keeps
+       its chip enable high and is addressed with the address whose data is
+       on ``rd_out``, selected by the local stall copy.
+     - ``test=backpressure`` and ``test=review`` with bursty
+       ``m_axis_tready``, scored word by word; the freeze assertion in
+       ``ccf_sram_cal`` and ``ccf_sram_grid``.
+   * - R2
+     - The kit's 256x32 model ORs each write into the old word, so a word
+       written as gain 1.0 and pedestal 0 over an all-ones start reads back
+       as gain 65,535 and pedestal 4,095.
+     - serious
+     - The project's own models of both macros replace the word on a write,
+       return the old word in a write cycle and give X after an edge with
+       the chip enable low. signoff uses them as the macro models.
+     - ``test=ahb``: write, read back, rewrite with cleared bits and read
+       again, on both tables; gate-level runs from all ones.
+   * - R3
+     - With ``s_axis_tready`` driven by a stall copy, the stall was high in
+       reset and held every clock gate shut, so synchronous resets never
+       reached the pipeline.
+     - serious
+     - The stall copies reset to 0, ``s_axis_tready`` is a register of its
+       own and every clock-gate enable of a group with a reset includes the
+       reset.
+     - ``test=core_reset`` (core reset in mid-frame); the four-state Icarus
+       run; gate-level runs from all ones.
+   * - R4
+     - A core reset between the acknowledge and the bus side's sample of
+       the response returns OKAY with reset data, or loses a write.
+     - serious
+     - The response register has no reset and holds until the next command.
+       The core acts only on a request that rises after its reset ended,
+       and the bus side ends a pending access with ERROR when it sees the
+       core in reset. The interface description gives each outcome.
+     - ``test=core_reset``: core reset stepped through every core cycle of
+       a counter read and of a table write.
+   * - R5
+     - Two neighbours can never both be seeds and a 2 x 2 quadrant is all
+       neighbours, so a tile has at most four S seeds. A selection of four
+       and a dropped-seed counter could never act.
+     - serious
+     - No selection and no counter. Records leave in scan order, and the
+       specification states the bound.
+     - Seed-bound assertion in the tile; checkerboard frame in
+       ``test=review`` and ``test=workload``.
+   * - R6
+     - 376 ps to the tile pin, 537 ps inside and 28 ps of uncertainty fill
+       the period, so skew between levels and derate give about -125 ps in
+       flat timing while each level passes alone.
+     - serious
+     - The top delivers every tile input, ``stall`` included, within 250 ps
+       of its launching edge and captures every tile output within 250 ps
+       of the pin. The tile is closed against 376 ps on every port.
+     - Flat timing across both levels at SS, including ``stall_q`` to every
+       tile clock-gate enable. Open until the final netlists exist.
+   * - R7
+     - The banks, input register, thresholds and registered sums give at
+       least 4,900 tile flops, and 3,900 um2 of cells in an 86 x 61 um
+       outline is 74%, not 58%.
+     - serious
+     - The tile outline and the die are derived from the first synthesis.
+     - Flop count and placed area of the first tile run (runs record);
+       the floorplan check on utilization.
+   * - R8
+     - An S seed at global (3, 3) with C seeds of sum 40,000 at (4, 4) in
+       tile 5 and 1,000 at (2, 2) in tile 0 is paired with (2, 2).
+     - serious
+     - None in the structure. The one-tower halo does not hold a halo
+       tower's neighbours, so C seeds exist only for own towers. The
+       specification states the limitation.
+     - This frame in the ``review`` case, checked against the model.
+   * - R9
+     - At 64 records a frame the collector is busy every cycle, so one lost
+       cycle per tile switch grows the backlog until tile records are
+       overwritten.
+     - minor
+     - The collectors switch tiles and frames without a lost cycle. An
+       assertion in the tile checks that no record is overwritten.
+     - ``test=workload`` with four clusters in every tile of the dense
+       frames, at 1000 input beats per 1000 cycles.
+   * - R10
+     - ``m_axis_tready`` registered before use sends a word twice or halves
+       the rate.
+     - minor
+     - ``m_axis_tready`` drives the output register's enable directly.
+     - ``test=workload`` (ready held high) and ``test=review`` (ready
+       toggling every cycle).
+   * - R11
+     - The largest 3 x 3 sum is 589,779, so the grid index never exceeds 17
+       and a clamp could never act.
+     - minor
+     - No clamp. The specification states the bound.
+     - Largest-sum frame in the ``review`` case; coverage of
+       ``ccf_correct``.
+   * - R12
+     - A stage has about 760 ps of logic after the derate, not 800, and the
+       tile clock pins' centroid lies below the array centre.
+     - minor
+     - Both taken into the plan.
+     - Placed timing at SS; the skew check after the clock tree.
+   * - R13
+     - The planned cell counts were read as ceilings.
+     - none
+     - Not a fault. The planned size is twice each level's estimate, and
+       the size check allows 1.5 times it.
+     - signoff size check.
+   * - R14
+     - Checkers bound inside the design break the testbench rule and vanish
+       at gate level.
+     - serious
+     - Testbench checkers attach only to the top's ports. Inner properties
+       are assertions inside the RTL modules.
+     - ``signoff run --only bench`` and the gate-level runs; a FIFO
+       overfill trips the RTL assertion.
+   * - R15
+     - Synthesis merges the three stall copies, which have one next state.
+     - minor
+     - The copies are kept apart in synthesis.
+     - Count of stall registers in the synthesized netlist.
+   * - R16
+     - M8 straps cannot meet the tiles' M6 straps, because both layers run
+       horizontally.
+     - minor
+     - The vertical M9 straps join the tile straps by stacked vias.
+     - signoff grid check and the unconnected-supply check of the flow.
+   * - D1
+     - A core reset alone after beat 30 leaves the external deframer in
+       mid-frame. Without a rule every later frame stays shifted, or tile
+       rows 1 to 3 never complete and frames mix.
+     - serious
+     - An early ``s_axis_tlast`` ends the frame with inserted zero beats, a
+       missing one discards beats through the next ``s_axis_tlast``, and
+       the block is aligned again at the next frame boundary.
+     - ``test=framing`` and ``test=core_reset``, scored against the model.
+   * - D2
+     - With ``RUN`` cleared and the pipeline empty, a table access can meet
+       a beat that ``s_axis_tready`` still accepts, or a partial frame can
+       keep the pipeline busy for ever.
+     - serious
+     - After ``RUN`` is cleared the input takes beats through the frame's
+       last beat and then holds ``s_axis_tready`` low. Tables are served
+       only when the core is idle.
+     - ``test=ahb`` (``RUN`` cleared in mid-frame, table access while a
+       frame is in flight).
+   * - D3
+     - With the FIFO full and ``m_axis_tready`` low, the stall holds the
+       memory address at the last word read, so a table access while idle
+       reaches that word.
+     - serious
+     - A granted table access overrides the frozen-address selection in
+       both memory wrappers.
+     - ``test=ahb``: table write and read while the stall is up.
+   * - D4
+     - The core reset opens the clock gate of the response register, which
+       then loads reset data over a read result already acknowledged.
+     - serious
+     - The response register is gated by its load enable alone, and its
+       load is blocked during reset.
+     - ``test=core_reset``: core reset stepped through a read.
+   * - D5
+     - A bus reset clears the command while the core is still carrying it
+       out, so a table write lands at a wrong address.
+     - serious
+     - Command and data registers have no reset and change only while the
+       acknowledge is low. The bus reset clears only the request, and its
+       minimum length covers the acknowledge falling.
+     - ``test=bus_reset`` and ``test=reset_min``.
+   * - D6
+     - A threshold write during a stall changes a frame that was already
+       accepted, because tiles latch thresholds when beat 0 reaches them.
+     - serious
+     - Thresholds are copied into an active pair when beat 0 is accepted
+       into I0, and the tiles are driven from that pair.
+     - ``test=ahb``: threshold write while a frame is stalled.
