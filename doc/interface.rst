@@ -298,9 +298,9 @@ Where requests meet
    * - counter read in the cycle of an increment
      - the value before the increment
    * - core reset while no access is pending
-     - the next access is served once the slave has seen the core out of
-       reset; an access that starts while the slave sees the core in reset
-       ends with ERROR
+     - an access that starts during the core reset or within 8 ``hclk``
+       cycles after ``rst_n`` rises ends with ERROR and has no effect; later
+       accesses are served
    * - core reset while an access is pending and before the slave has seen
        the acknowledge
      - ERROR; a table write may or may not have taken effect, and every
@@ -312,8 +312,8 @@ Where requests meet
      - the access is abandoned; the core finishes the command it started
        (a write takes effect) and nothing is returned
    * - both resets together
-     - as each alone; after both have ended the first access is served
-       normally
+     - as each alone; the first access that starts 8 ``hclk`` cycles or
+       more after both resets have ended is served normally
    * - early ``s_axis_tlast``
      - one framing error; zero beats complete the frame
    * - missing ``s_axis_tlast``
