@@ -94,7 +94,7 @@ Top ports
      - 0 in functional mode
    * - ``scan_in[K-1:0]``, ``scan_out[K-1:0]``
      - in, out
-     - ``K`` = 33
+     - ``K`` = 25
      -
      - scan chains; ``scan_out`` is tied low in the RTL
 

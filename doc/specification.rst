@@ -2,9 +2,9 @@ Khiva-CCF specification
 =======================
 
 Khiva-CCF finds clusters in the frames of a dual-readout calorimeter. A frame
-covers a region of 16 x 16 towers, and each tower carries an unsigned 14-bit
+covers a region of ``N_TILES`` x 16 towers (12 x 16), and each tower carries an unsigned 14-bit
 scintillation sample (S) and an unsigned 14-bit Cherenkov sample (C). The top
-level calibrates every sample, broadcasts each calibrated beat to sixteen
+level calibrates every sample, broadcasts each calibrated beat to ``N_TILES``
 identical tiles, collects the clusters that the tiles find, corrects each
 cluster's energy through a 32 x 32 grid and sends one 64-bit word per cluster.
 The block is an ASAP7 hard macro closed at 941 ps (SS, 0.63 V, 100 C). The
@@ -24,20 +24,24 @@ Parameters
      - value
      - meaning
    * - ``N_TILES``
-     - 16
-     - tiles, in rows of four; 12 is the only other legal value
+     - 12
+     - tiles, in rows of four (12 or 16)
    * - tower rows
      - ``N_TILES``
-     - a frame has ``N_TILES`` rows of 16 towers
+     - a frame has ``N_TILES`` rows of 16 towers (12)
    * - beats per frame
-     - 4 x ``N_TILES`` (64)
-     - one beat every cycle
+     - 4 x ``N_TILES``
+     - 48, one beat every cycle
    * - scan chains ``K``
-     - 2 x ``N_TILES`` + 1 (33)
-     - two through each tile, one on ``hclk``
+     - 2 x ``N_TILES`` + 1
+     - 25, two through each tile and one on ``hclk``
 
 ``N_TILES`` is a constant of the package ``ccf_pkg``. The tile is
 instantiated without parameters, so every tile is the same hardened macro.
+``N_TILES`` was set to 12 from the cell counts of the first synthesis, which
+bring the whole design nearer its planned size of about 404,000 cells with 12
+tiles than with 16 (the runs record, section Cell counts). A frame is then
+12 rows of 16 towers in 48 cycles.
 
 Data flow
 ---------
@@ -153,7 +157,7 @@ bank's threshold pair when it captures beat 0.
 
 The tile starts processing a bank when it captures the last beat that the
 bank needs: beat 16R+19, or beat 4 x ``N_TILES`` - 1 for the last tile row.
-Tile rows therefore complete at beats 19, 35, 51 and 63.
+With 12 tiles, tile rows therefore complete at beats 19, 35 and 47.
 
 Seeds
 ~~~~~
@@ -231,9 +235,9 @@ Collection
 
 Records are collected in frame order and, inside a frame, in tile order 0 to
 ``N_TILES`` - 1. A column collector at the foot of each tile column (C1)
-takes the records of its four tiles, and the final collector (C2) takes the
+takes the records of the tiles in its column, and the final collector (C2) takes the
 columns in turn. The collectors move one record per cycle and switch between
-tiles and frames without a lost cycle, because at 64 records a frame the
+tiles and frames without a lost cycle, because at 4 x ``N_TILES`` records a frame the
 collector is busy in every cycle.
 
 Empty records are dropped. A frame with at least one cluster sends its
@@ -339,7 +343,7 @@ Stall
 
 One register, ``stall_q``, freezes the whole pipeline upstream of the output
 FIFO. It is built as three copies with one next state, kept apart in
-synthesis: a central copy at the middle of the tile array that drives the 16
+synthesis: a central copy at the middle of the tile array that drives the
 tile ``stall`` pins and the south strip (B1 and C1), a west copy for I0 to I5,
 and an east copy for C2 and K1 to K7.
 

@@ -1,7 +1,7 @@
 package ccf_pkg;
 
   // array size
-  localparam int N_TILES = 16;
+  localparam int N_TILES = 12;
   localparam int TILE_ROWS = N_TILES / 4;
   localparam int BEATS = 4 * N_TILES;
   localparam int SCAN_CHAINS = 2 * N_TILES + 1;
