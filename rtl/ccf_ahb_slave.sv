@@ -116,8 +116,10 @@ module ccf_ahb_slave (
             state_next = RELEASE;
         end
         RELEASE: begin
-          if (!ack_sync)
-            state_next = error ? ERROR_FIRST : IDLE;
+          if (!ack_sync && error)
+            state_next = ERROR_FIRST;
+          else if (!ack_sync)
+            state_next = IDLE;
         end
         ERROR_FIRST:
           state_next = ERROR_LAST;
@@ -172,13 +174,14 @@ module ccf_ahb_slave (
   end
 
   // handshake checks
-  request_held: assert property (@(posedge hclk) disable iff (!hresetn)
-    bus_req && !ack_sync && ready_sync |=> bus_req);
+  request_held: assert property (@(posedge hclk)
+    !(hresetn && $past(hresetn && bus_req && !ack_sync && ready_sync)) || bus_req);
 
   command_at_rest: assert property (@(posedge hclk)
-    (take || wdata_load) |-> !bus_req && !ack_sync);
+    !(take || wdata_load) || (!bus_req && !ack_sync));
 
-  command_stable: assert property (@(posedge hclk) disable iff (!hresetn)
-    bus_req || ack_sync |=> $stable({bus_write, bus_addr, bus_wdata}));
+  command_stable: assert property (@(posedge hclk)
+    !(hresetn && $past(hresetn && (bus_req || ack_sync))) ||
+    {bus_write, bus_addr, bus_wdata} == $past({bus_write, bus_addr, bus_wdata}));
 
 endmodule

@@ -394,26 +394,29 @@ module ccf_regs
   end
 
   // handshake checks
-  request_after_release: assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(req_sync) |-> !core_ack);
+  request_after_release: assert property (@(posedge clk)
+    !(rst_n && $past(rst_n) && req_sync && !$past(req_sync)) || !core_ack);
 
-  ack_held: assert property (@(posedge clk) disable iff (!rst_n)
-    core_ack && req_sync |=> core_ack);
+  ack_held: assert property (@(posedge clk)
+    !(rst_n && $past(rst_n && core_ack && req_sync)) || core_ack);
 
-  command_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    (req_sync || core_ack) && $past(req_sync || core_ack) |-> $stable({bus_write, bus_addr, bus_wdata}));
+  command_stable: assert property (@(posedge clk)
+    !(rst_n && $past(rst_n) && (req_sync || core_ack) && $past(req_sync || core_ack)) ||
+    {bus_write, bus_addr, bus_wdata} == $past({bus_write, bus_addr, bus_wdata}));
 
   // table port checks
   table_one_hot: assert property (@(posedge clk)
-    $onehot0({tbl_cal_en, tbl_grid_en}));
+    !rst_n || $countones({tbl_cal_en, tbl_grid_en}) <= 1);
 
-  table_only_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    (|{tbl_cal_en, tbl_grid_en}) |-> idle);
+  table_only_idle: assert property (@(posedge clk)
+    !rst_n || !(|{tbl_cal_en, tbl_grid_en}) || idle);
 
   table_write_enabled: assert property (@(posedge clk)
-    tbl_we |-> (|{tbl_cal_en, tbl_grid_en}));
+    !rst_n || !tbl_we || (|{tbl_cal_en, tbl_grid_en}));
 
-  flight_bounds: assert property (@(posedge clk) disable iff (!rst_n)
-    !(frame_done && !frame_start && (frames_in_flight == 3'd0)) && !(frame_start && !frame_done && (frames_in_flight == 3'd7)));
+  flight_bounds: assert property (@(posedge clk)
+    !rst_n ||
+    (!(frame_done && !frame_start && (frames_in_flight == 3'd0)) &&
+     !(frame_start && !frame_done && (frames_in_flight == 3'd7))));
 
 endmodule
