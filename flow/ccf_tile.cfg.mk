@@ -1,0 +1,29 @@
+export DESIGN := ccf_tile
+export SDC_FILE := flow/sdc/ccf_tile.sdc
+
+# synthesis
+RTL_FILES ?= rtl/ccf_pkg.sv rtl/ccf_clock_gate.sv rtl/ccf_tile.sv $(wildcard rtl/ccf_tile_*.sv)
+export RTL_FILES
+export SYNTH_BLACKBOXES :=
+export MACRO_NAMES :=
+export SYNTH_VT := LVT SLVT
+export SYNTH_ABC_PERIOD := 941
+
+# floorplan
+# Placed cells grow by about a fifth over the synthesized area once scan, the clock tree and repair are in.
+export FLOOR_UTILIZATION := 0.58
+export FLOOR_GROWTH := 1.20
+# A square tile lets three rows of four, with the strips, fill the top's 1.6:1 outline.
+export FLOOR_ASPECT := 1.0
+export FLOOR_PIN_LAYER := M5
+
+# scan
+export SCAN_CHAINS := 0
+
+# power grid
+export PDN_SCRIPT := flow/pdn_tile.tcl
+
+# placement
+export PLACE_DENSITY := 0.66
+export ROUTE_LAYERS := M2-M6
+export CLOCK_LAYERS := M4-M6

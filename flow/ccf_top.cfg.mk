@@ -1,0 +1,38 @@
+export DESIGN := ccf_top
+export SDC_FILE := flow/sdc/ccf_top.sdc
+
+# synthesis
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ccf_top.json"))["files"]))')
+export RTL_FILES
+export SYNTH_BLACKBOXES := ccf_tile
+export MACRO_NAMES := fakeram7_64x28 fakeram7_256x32
+export BLOCK_LEFS := build/ccf_tile/6_abstract/ccf_tile.lef
+export BLOCK_LIBS := build/ccf_tile/6_abstract/ccf_tile.lib
+export SYNTH_VT := LVT SLVT
+export SYNTH_ABC_PERIOD := 941
+
+# floorplan
+# The tile array sets the height, the strips set the width, and the die keeps 1.6:1.
+export FLOOR_ASPECT := 1.6
+export FLOOR_CHANNEL := 10.0
+export FLOOR_WEST := 36.0
+export FLOOR_SOUTH := 20.0
+export FLOOR_EAST_SHARE := 0.15
+export FLOOR_KEEPOUT_WIDTH := 0.15
+export FLOOR_KEEPOUT_HEIGHT := 0.25
+export FLOOR_PIN_LAYER_H := M4
+export FLOOR_PIN_LAYER_V := M5
+# Memory pins are on the macro's west edge, and both columns face west, toward the logic they serve.
+export FLOOR_CAL_ORIENT := R0
+export FLOOR_GRID_ORIENT := R0
+
+# scan
+export SCAN_CHAINS := 0
+
+# power grid
+export PDN_SCRIPT := flow/pdn_top.tcl
+
+# placement
+export PLACE_DENSITY := 0.60
+export ROUTE_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7

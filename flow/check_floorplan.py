@@ -1,0 +1,241 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+design_name, database = sys.argv[1], sys.argv[2]
+tech = Tech()
+design = Design(tech)
+design.readDb(database)
+block = design.getBlock()
+scale = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+failures = []
+
+
+def check(ok, message):
+    print(("pass  " if ok else "FAIL  ") + message)
+    if not ok:
+        failures.append(message)
+
+
+def um(value):
+    return value / scale
+
+
+def layer_number(name):
+    return int(name[1:])
+
+
+def signal_pins():
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            yield bterm
+
+
+def pin_edges(bterm):
+    """Edges of the die that each shape of the pin touches, with its layer."""
+    found = []
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            edges = set()
+            if box.xMin() <= die.xMin():
+                edges.add("west")
+            if box.xMax() >= die.xMax():
+                edges.add("east")
+            if box.yMin() <= die.yMin():
+                edges.add("south")
+            if box.yMax() >= die.yMax():
+                edges.add("north")
+            found.append((edges, box.getTechLayer().getName(), box))
+    return found
+
+
+def pins_on(pattern, edge, layers):
+    names = [bterm for bterm in signal_pins() if re.fullmatch(pattern, bterm.getName())]
+    wrong = []
+    for bterm in names:
+        shapes = pin_edges(bterm)
+        if not shapes or any(edge not in edges or layer not in layers for edges, layer, _ in shapes):
+            wrong.append(bterm.getName())
+    outside = [bterm.getName() for bterm in names
+               if any(not contains(die, box) for _, _, box in pin_edges(bterm))]
+    check(not outside, f"pins {pattern} inside the die" + (f", outside: {outside[:4]}" if outside else ""))
+    check(names and not wrong, f"{len(names)} pins {pattern} on the {edge} edge on {'/'.join(layers)}"
+          + (f", wrong: {wrong[:4]}" if wrong else ""))
+    return names
+
+
+def overlap(first, second):
+    return (first.xMin() < second.xMax() and second.xMin() < first.xMax()
+            and first.yMin() < second.yMax() and second.yMin() < first.yMax())
+
+
+def contains(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
+            and outer.xMax() >= inner.xMax() and outer.yMax() >= inner.yMax())
+
+
+def utilization():
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        used += master.getWidth() * master.getHeight()
+    return 100.0 * used / core.area()
+
+
+def scan_chains():
+    """Chains as traced from each scan_in port through buffers, inverters and scan flops to a scan_out port."""
+    chains = []
+    for bterm in signal_pins():
+        if not re.fullmatch(r"scan_in(\[\d+\])?", bterm.getName()):
+            continue
+        net = bterm.getNet()
+        length = 0
+        end = None
+        seen = set()
+        while net is not None and net.getName() not in seen:
+            seen.add(net.getName())
+            following = None
+            for port in net.getBTerms():
+                if port.getIoType() == "OUTPUT" and port.getName().startswith("scan_out"):
+                    end = port.getName()
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                master = iterm.getInst().getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if master.startswith("SDF") and pin == "SI":
+                    length += 1
+                    following = iterm.getInst()
+                    break
+                if master.startswith(("BUF", "INV", "HB")) and following is None:
+                    following = iterm.getInst()
+            if end is not None or following is None:
+                break
+            outputs = [iterm for iterm in following.getITerms() if iterm.isOutputSignal()]
+            net = outputs[0].getNet() if outputs else None
+        chains.append((bterm.getName(), length, end))
+    return chains
+
+
+# outline and utilization
+width, height = um(die.dx()), um(die.dy())
+print(f"die {width:.3f} x {height:.3f} um, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
+if design_name == "ccf_tile":
+    target = 100.0 * float(os.environ["FLOOR_UTILIZATION"])
+    # Placement stands before scan, the clock tree and timing repair, which add about a fifth of the area.
+    placed = utilization()
+    check(target - 15.0 <= placed <= target + 2.0,
+          f"utilization {placed:.1f}% within 15 points below to 2 points above the target {target:.0f}%")
+else:
+    aspect = width / height
+    check(abs(aspect - 1.6) <= 0.01, f"aspect {aspect:.3f} is 1.6:1")
+
+# routing layers
+route_top = os.environ["ROUTE_LAYERS"].split("-")[1]
+limit = "M6" if design_name == "ccf_tile" else "M7"
+check(layer_number(route_top) <= layer_number(limit), f"signal routing up to {route_top}, limit {limit}")
+supply_layers = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia():
+                    supply_layers.add(wire.getTechLayer().getName())
+supply_top = "M6" if design_name == "ccf_tile" else "M9"
+check(supply_layers and max(layer_number(name) for name in supply_layers) == layer_number(supply_top),
+      f"supply straps up to {supply_top} ({' '.join(sorted(supply_layers))})")
+if design_name == "ccf_tile":
+    supply_pins = {box.getTechLayer().getName()
+                   for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+                   for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+    check(supply_pins == {"M6"}, f"supply pins on {' '.join(sorted(supply_pins)) or 'nothing'}, wanted M6")
+
+# pins
+if design_name == "ccf_tile":
+    pins_on(r".*", "south", {os.environ["FLOOR_PIN_LAYER"]})
+    clock = block.findBTerm("clk")
+    shapes = pin_edges(clock)
+    centre = (shapes[0][2].xMin() + shapes[0][2].xMax()) / 2 if shapes else 0
+    check(abs(um(centre) - width / 2) <= 0.5, f"clk at {um(centre):.3f} um, the middle of the south edge")
+else:
+    vertical = {os.environ["FLOOR_PIN_LAYER_V"]}
+    horizontal = {os.environ["FLOOR_PIN_LAYER_H"]}
+    pins_on(r"s_axis_.*", "west", horizontal)
+    pins_on(r"m_axis_.*", "east", horizontal)
+    keepout_bottom = round(die.yMax() - float(os.environ["FLOOR_KEEPOUT_HEIGHT"]) * die.dy())
+    high = [bterm.getName() for bterm in signal_pins() if bterm.getName().startswith("m_axis_")
+            and any(box.yMax() > keepout_bottom for _, _, box in pin_edges(bterm))]
+    check(not high, "m_axis pins below the keep-out" + (f", above: {high[:4]}" if high else ""))
+    pins_on(r"h.*", "south", vertical)
+    pins_on(r"clk|rst_n", "south", vertical)
+    pins_on(r"scan_.*|test_mode", "south", vertical)
+
+# macros and tiles
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+if design_name == "ccf_tile":
+    check(not macros, f"no macros in the tile ({len(macros)} found)")
+else:
+    keepout = odb.Rect(round(die.xMax() - float(os.environ["FLOOR_KEEPOUT_WIDTH"]) * die.dx()), keepout_bottom,
+                       die.xMax(), die.yMax())
+    inside = [inst.getName() for inst in block.getInsts() if overlap(inst.getBBox(), keepout)]
+    check(not inside, f"keep-out {um(keepout.dx()):.1f} x {um(keepout.dy()):.1f} um holds no cell"
+          + (f", holds {inside[:4]}" if inside else ""))
+    placement_blocked = any(contains(blockage.getBBox(), keepout) and not blockage.isSoft()
+                            for blockage in block.getBlockages())
+    check(placement_blocked, "placement blockage covers the keep-out")
+    routed_layers = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+                     if obstruction.getBBox().getTechLayer() is not None
+                     and contains(obstruction.getBBox(), keepout)}
+    wanted = {f"M{number}" for number in range(1, 8)}
+    check(wanted <= routed_layers, f"routing blockages over the keep-out on M1 to M7 ({' '.join(sorted(routed_layers))})")
+
+    tiles = [inst for inst in macros if inst.getMaster().getName() == "ccf_tile"]
+    check(all(inst.getOrient() == "R0" for inst in tiles), f"{len(tiles)} tiles all R0")
+    columns = sorted({inst.getLocation()[0] for inst in tiles})
+    rows = sorted({inst.getLocation()[1] for inst in tiles})
+    check(len(columns) == 4 and len(columns) * len(rows) == len(tiles),
+          f"tiles in {len(rows)} rows of {len(columns)}")
+    tile_width = tiles[0].getMaster().getWidth() if tiles else 0
+    tile_height = tiles[0].getMaster().getHeight() if tiles else 0
+    gaps = [um(right - left - tile_width) for left, right in zip(columns, columns[1:])]
+    gaps += [um(upper - lower - tile_height) for lower, upper in zip(rows, rows[1:])]
+    check(gaps and max(gaps) <= 10.0 and min(gaps) >= 0.0, f"channels {min(gaps):.2f} to {max(gaps):.2f} um, at most 10")
+    array_left = min(columns) if columns else 0
+    array_right = max(columns) + tile_width if columns else 0
+
+    small = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x28"]
+    large = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_256x32"]
+    check(len(small) == 8 and all(inst.getBBox().xMax() <= array_left for inst in small),
+          f"{len(small)} calibration memories west of the tile array")
+    check(len(large) == 4 and all(inst.getBBox().xMin() >= array_right and inst.getBBox().yMax() <= keepout.yMin()
+                                  for inst in large),
+          f"{len(large)} grid memories east of the tile array, below the keep-out")
+    # The macros' pins are on their own west edge: R0 faces them west, MY east.
+    check(all(inst.getOrient() == os.environ["FLOOR_CAL_ORIENT"] for inst in small),
+          f"calibration memories {os.environ['FLOOR_CAL_ORIENT']}, pins facing the calibration logic")
+    check(all(inst.getOrient() == os.environ["FLOOR_GRID_ORIENT"] for inst in large),
+          f"grid memories {os.environ['FLOOR_GRID_ORIENT']}, pins facing the correction logic")
+
+# scan
+chains = scan_chains()
+scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+expected = int(os.environ["SCAN_CHAINS"])
+if expected == 0:
+    check(scan_flops == 0, f"no scan inserted yet: {scan_flops} scan flops, chains not traced")
+else:
+    complete = [chain for chain in chains if chain[2] is not None]
+    lengths = [length for _, length, _ in complete]
+    check(len(complete) == expected, f"{len(complete)} of {expected} chains reach a scan output")
+    check(sum(lengths) == scan_flops, f"chains hold {sum(lengths)} of {scan_flops} scan flops")
+    check(lengths and max(lengths) - min(lengths) <= max(1, max(lengths) // 50),
+          f"chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)

@@ -1,0 +1,128 @@
+LEVEL ?= ccf_tile
+include flow/$(LEVEL).cfg.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SIGNOFF_MODE ?= flow
+export THREADS ?= 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
+BUILD := build/$(LEVEL)
+
+# kit views
+lib_dir := $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(1),\
+  $(lib_dir)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+first_vt := $(call vt_tag,$(firstword $(SYNTH_VT)))
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export SLOW_LIBS := $(call corner_libs,$(SYNTH_VT),SS)
+export MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
+export MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(BLOCK_LIBS)
+
+# synthesis settings shared by the levels
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_DFF_LIB := $(lib_dir)/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export SYNTH_ABC_SCRIPT := flow/abc.script
+export SYNTH_ABC_DRIVER := BUFx2_ASAP7_75t_$(first_vt)
+export SYNTH_ABC_LOAD := 3.9
+export SYNTH_TIEHI := TIEHIx1_ASAP7_75t_$(first_vt) H
+export SYNTH_TIELO := TIELOx1_ASAP7_75t_$(first_vt) L
+export SYNTH_BUFFER := BUFx2_ASAP7_75t_$(first_vt) A Y
+
+# physical settings shared by the levels
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_$(first_vt)
+export TAP_DISTANCE := 25
+export DONT_USE := $(SYNTH_DONT_USE)
+
+# A stage reruns when the content of its inputs or settings changes, never on a date alone. Its
+# stamp holds a hash of both and is rewritten only when that hash moves.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn global place abstract check early ci
+FORCE:
+
+synth: $(BUILD)/1_synth/$(DESIGN).v
+floorplan: $(BUILD)/2_floorplan/$(DESIGN).odb
+pdn: $(BUILD)/3_pdn/$(DESIGN).odb
+global: $(BUILD)/4_global/$(DESIGN).odb
+place: $(BUILD)/5_place/$(DESIGN).odb
+abstract: $(BUILD)/6_abstract/$(DESIGN).lib
+
+# synthesis
+SYNTH_SETTINGS := SYNTH_BLACKBOXES SYNTH_LIBS SYNTH_DFF_LIB SYNTH_DONT_USE SYNTH_ABC_DRIVER SYNTH_ABC_LOAD \
+  SYNTH_ABC_PERIOD SYNTH_TIEHI SYNTH_TIELO SYNTH_BUFFER MACRO_LIBS
+$(BUILD)/1_synth/inputs.sha: $(RTL_FILES) $(MACRO_LIBS) flow/synth.tcl flow/abc.script FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth/$(DESIGN).v: $(BUILD)/1_synth/inputs.sha
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+# floorplan
+FLOOR_SETTINGS := SLOW_LIBS CELL_LEFS MACRO_LEFS SITE TAP_CELL TAP_DISTANCE $(filter FLOOR_%,$(.VARIABLES))
+$(BUILD)/2_floorplan/inputs.sha: $(BUILD)/1_synth/$(DESIGN).v flow/floorplan.py flow/floorplan_$(DESIGN).py FORCE
+	$(call stamp,$(sort $(FLOOR_SETTINGS)))
+
+$(BUILD)/2_floorplan/$(DESIGN).odb: $(BUILD)/2_floorplan/inputs.sha
+	STAGE_DIR=$(@D) NETLIST=$(BUILD)/1_synth/$(DESIGN).v $(OPENROAD_PYTHON) flow/floorplan_$(DESIGN).py \
+	  2>&1 | tee $(@D)/floorplan.log
+
+# power grid
+$(BUILD)/3_pdn/inputs.sha: $(BUILD)/2_floorplan/$(DESIGN).odb $(PDN_SCRIPT) FORCE
+	$(call stamp,)
+
+$(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/2_floorplan/$(DESIGN).odb $(OPENROAD) $(PDN_SCRIPT) -log $(@D)/pdn.log
+
+# global placement
+GLOBAL_SETTINGS := SLOW_LIBS PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
+$(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl FORCE
+	$(call stamp,$(GLOBAL_SETTINGS))
+
+$(BUILD)/4_global/$(DESIGN).odb: $(BUILD)/4_global/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb $(OPENROAD) flow/global.tcl -log $(@D)/global.log
+
+# repair and detailed placement
+PLACE_SETTINGS := SLOW_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE
+$(BUILD)/5_place/inputs.sha: $(BUILD)/4_global/$(DESIGN).odb $(SDC_FILE) flow/place.tcl flow/load.tcl FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb $(OPENROAD) flow/place.tcl -log $(@D)/place.log
+
+# abstract for the level above in the functional mode, an estimate until the block is routed
+$(BUILD)/6_abstract/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/abstract.tcl flow/load.tcl FORCE
+	$(call stamp,SLOW_LIBS)
+
+$(BUILD)/6_abstract/$(DESIGN).lib: $(BUILD)/6_abstract/inputs.sha
+	STAGE_DIR=$(@D) SIGNOFF_MODE=func INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb $(OPENROAD) flow/abstract.tcl \
+	  -log $(@D)/abstract.log
+
+# floorplan targets on the placed design
+check: $(BUILD)/4_global/$(DESIGN).odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(DESIGN) $<
+
+# sign-off's early checks on the constraints, on the placed tile or the synthesized top
+EARLY_INPUT := $(if $(filter ccf_tile,$(DESIGN)),$(BUILD)/4_global/$(DESIGN).odb,$(BUILD)/1_synth/$(DESIGN).v)
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $<
+
+ci: global check

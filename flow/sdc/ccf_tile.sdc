@@ -1,0 +1,63 @@
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift flow}} {
+  error "ccf_tile.sdc: no mode $mode"
+}
+set timing [expr {$mode eq "shift" ? "shift" : "func"}]
+
+# core clock
+set period [dict get {func 941 shift 10000} $timing]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls
+# The flow's own mode leaves both free at the functional clocks, so that repair buffers their nets and
+# times the scan paths. Sign-off holds them in each of its two modes.
+if {$mode eq "func"} {
+  # functional mode: clock gates follow their enables and every reset passes its synchronizer
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # scan shift: every flop shifts and the reset synchronizers are bypassed
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set inputs [get_ports -filter "direction == input" *]
+set outputs [get_ports -filter "direction == output" *]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_load 4 $outputs
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [dict get {func 376 shift 4000} $timing]
+
+# broadcast, configuration and freeze
+set feed [get_ports {bcast_* thr_s* thr_c* tile_id* stall}]
+set_input_delay {*}$outside -max $budget $feed
+set_input_delay {*}$outside -min 0 $feed
+
+# cluster records
+set_input_delay {*}$outside -max $budget [get_ports clu_ready]
+set_input_delay {*}$outside -min 0 [get_ports clu_ready]
+set_output_delay {*}$outside -max $budget [get_ports {clu_valid clu_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {clu_valid clu_data*}]
+
+# reset
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# test
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max $budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
