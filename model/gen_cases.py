@@ -452,12 +452,154 @@ def review_frames(tiles):
     return frames
 
 
+def tile_windows(frame, cal, tiles):
+    words = frame.words()
+    calibrated = [model.calibrate_beat(words[beat], beat, cal) for beat in range(len(words))]
+    return [model.capture_tile(calibrated, tile) for tile in range(tiles)]
+
+
+def calibrated_value(cal, channel, row, column, sample):
+    beat = 4 * row + column // 4
+    return model.calibrate_sample(sample, cal[model.calibration_index(channel, column % 4, beat)])
+
+
+# sample that brings a calibrated row sum to the wanted value modulo 128
+def step_sample(cal, channel, row, column, rest, wanted):
+    best = None
+    for sample in range(1, 1024):
+        miss = (wanted - rest - calibrated_value(cal, channel, row, column, sample)) % 128
+        if best is None or miss < best[0]:
+            best = (miss, sample)
+        if miss == 0:
+            break
+    return best[1]
+
+
+# One seed per tile, in both maps, with each row of its 3 x 3 window set so that the sum sits
+# on a step of the grid weight (0 or 127 modulo 128). A wrong low bit in any row sum then moves
+# the weight, which bits 6:0 of a sum cannot do on their own.
+def weight_step_frames(rng, tiles, cal):
+    frames = []
+    for low_sum in (0, 127):
+        full, short = (127, 2) if low_sum == 0 else (0, 127)
+        for column in range(4):
+            for seed_row, short_row in ((0, 1), (2, 1), (3, -1)):
+                frame = Frame(tiles)
+                for tile in range(tiles):
+                    top = 4 * (tile // 4) + seed_row
+                    left = 4 * (tile % 4) + column
+                    side = left + 1 if column < 3 else left - 1
+                    peak = rng.randrange(3000, 12000)
+                    # rows on a gain of 4.0 reach multiples of 4 only, so a row on gain 1.0 closes the sum
+                    rows = [dr for dr in (-1, 0, 1) if frame.inside(top + dr, left)]
+                    rows.sort(key=lambda dr: calibrated_value(cal, S, top + dr, left, 1) == 1)
+                    for channel in (S, C):
+                        frame.set(channel, top, left, peak)
+                        total = 0
+                        for dr in rows:
+                            wanted = short if dr == short_row else full
+                            if dr == rows[-1]:
+                                wanted = low_sum - total
+                            row, place = (top, side) if dr == 0 else (top + dr, left)
+                            rest = calibrated_value(cal, channel, top, left, peak) if dr == 0 else 0
+                            frame.set(channel, row, place, step_sample(cal, channel, row, place, rest, wanted))
+                            total += rest + calibrated_value(cal, channel, row, place, frame.maps[channel][row][place])
+                check_weight_step(frame, cal, tiles, seed_row, column, low_sum)
+                frames.append((frame, (0, 0)))
+    return frames
+
+
+def check_weight_step(frame, cal, tiles, seed_row, column, low_sum):
+    for window in tile_windows(frame, cal, tiles)[:8]:
+        for channel in (S, C):
+            if model.find_seeds(window, channel, 0) != [(seed_row, column)]:
+                raise AssertionError(f"weight step frame: tile {window.tile} has other seeds")
+            total = model.tower_sums(window, channel)[seed_row][column]
+            if total % 128 != low_sum:
+                raise AssertionError(f"weight step frame: tile {window.tile} sum {total} is off the step")
+
+
+# Two C seeds two apart inside the window of an S seed, or one C seed beside a tower with a larger
+# C sum that is not a seed. Every tile holds the same towers, and the pairing is checked in each.
+PAIRING_WINDOWS = [
+    ((0, 2), [(0, 1), (1, 3)]),
+    ((1, 1), [(0, 2), (1, 0)]),
+    ((1, 1), [(0, 2), (2, 0)]),
+    ((1, 1), [(0, 2), (2, 1)]),
+    ((1, 1), [(0, 2), (2, 2)]),
+    ((2, 2), [(1, 1), (3, 3)]),
+    ((2, 1), [(1, 2), (3, 0)]),
+    ((1, 2), [(0, 1), (0, 3)]),
+    ((1, 0), [(0, 1), (2, 0)]),
+    ((1, 0), [(0, 1), (2, 1)]),
+]
+
+# S seed, the C seed that it takes, and the C towers around them
+NON_SEED_WINDOWS = [
+    ((1, 0), (2, 0), [((0, 1), 2999), ((0, 2), 3000), ((2, 0), 2000)]),
+    ((0, 1), (1, 0), [((1, 2), 2999), ((2, 2), 3000), ((1, 0), 2000)]),
+]
+
+
+def pairing_frames(tiles, cal):
+    frames = []
+    for centre, (earlier, later) in PAIRING_WINDOWS:
+        for values in ((2000, 2000), (2500, 2000), (2000, 2500)):
+            frame = Frame(tiles)
+            for tile in range(tiles):
+                top = 4 * (tile // 4)
+                left = 4 * (tile % 4)
+                frame.set(S, top + centre[0], left + centre[1], 3000)
+                frame.set(C, top + earlier[0], left + earlier[1], values[0])
+                frame.set(C, top + later[0], left + later[1], values[1])
+            winner = later if values[1] > values[0] else earlier
+            check_pairing(frame, cal, tiles, centre, winner)
+            frames.append((frame, (0, 0)))
+
+    for centre, winner, towers in NON_SEED_WINDOWS:
+        frame = Frame(tiles)
+        for tile in range(tiles):
+            top = 4 * (tile // 4)
+            left = 4 * (tile % 4)
+            frame.set(S, top + centre[0], left + centre[1], 3000)
+            for (row, column), value in towers:
+                frame.set(C, top + row, left + column, value)
+        check_pairing(frame, cal, tiles, centre, winner)
+        frames.append((frame, (0, 0)))
+
+    # no C seed near the S seed, and a C row sum above it with bit 15 set
+    frame = Frame(tiles)
+    for tile in range(tiles):
+        top = 4 * (tile // 4)
+        left = 4 * (tile % 4)
+        frame.set(S, top, left + 1, 3000)
+        for column in range(3):
+            frame.set(C, top + 3, left + column, 12000)
+    for window in tile_windows(frame, cal, tiles)[4:]:
+        records = model.tile_records(window, 0, 0)
+        if len(records) != 1 or (records[0].row, records[0].column) != (0, 1) or records[0].c_sum < 32768:
+            raise AssertionError(f"pairing frame: tile {window.tile} does not take the C sum from the halo row")
+    frames.append((frame, (0, 0)))
+    return frames
+
+
+def check_pairing(frame, cal, tiles, centre, winner):
+    for window in tile_windows(frame, cal, tiles):
+        c_seeds = set(model.find_seeds(window, C, 0))
+        c_sums = model.tower_sums(window, C)
+        if model.find_seeds(window, S, 0) != [centre]:
+            raise AssertionError(f"pairing frame: tile {window.tile} has other S seeds")
+        if winner not in c_seeds or model.pair_seed(*centre, c_seeds, c_sums) != c_sums[winner[0]][winner[1]]:
+            raise AssertionError(f"pairing frame: tile {window.tile} does not pair {centre} with {winner}")
+
+
 def case_review(tiles):
     rng = random.Random(7707)
     cal = review_calibration()
     grid = random_grid(rng)
     stream = Stream(tiles)
-    for frame, thresholds in review_frames(tiles):
+    frames = review_frames(tiles) + weight_step_frames(rng, tiles, cal) + pairing_frames(tiles, cal)
+    for frame, thresholds in frames:
         stream.send(frame.words(), thresholds)
     return cal, grid, stream
 

@@ -302,6 +302,9 @@ module ccf_top_tb;
   logic thresholds_known = 1'b1;
   logic run_now = 1'b0;
 
+  // once the previous frame's beat 0 is in, a threshold write applies from the next frame on
+  logic thresholds_ahead = 1'b0;
+
   // bus master
   transfer_t transfers[$];
   logic bus_owned = 1'b0;
@@ -987,7 +990,12 @@ module ccf_top_tb;
       return;
     end
     if (!thresholds_known || thr_table[2 * frame] != thr_s_now || thr_table[2 * frame + 1] != thr_c_now) begin
-      wait_input_drained();
+      if (thresholds_ahead) begin
+        while (beat_queue.size() > BEATS - 1)
+          @(posedge clk_sample);
+      end else begin
+        wait_input_drained();
+      end
       set_thresholds(thr_table[2 * frame], thr_table[2 * frame + 1]);
     end
     if (!run_now) begin
@@ -1179,13 +1187,17 @@ module ccf_top_tb;
     check_counters(1'b0);
   endtask
 
+  // thresholds written while the frame before streams, so that frames meet back to back
   task automatic run_random();
     load_case("random");
+    require_plain_case();
     power_up();
     load_tables();
     ready_mode = READY_HIGH;
     expect_whole_case();
+    thresholds_ahead = 1'b1;
     stream_case(GAPS_RANDOM);
+    thresholds_ahead = 1'b0;
     wait_output_drained();
     report_latency();
     check_counters(1'b0);
@@ -1807,6 +1819,56 @@ module ccf_top_tb;
     $display("%s: stepped through %0d cycles of a table write", what, span);
   endtask
 
+  // test_mode selects the raw resets, which act at the next edge of their own clock
+  task automatic check_test_mode_resets();
+    logic [31:0] rdata;
+    int result;
+    set_run(1'b1);
+    repeat (20)
+      @(posedge clk_sample);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready is not 1 with RUN set at a frame boundary");
+
+    bus_lock();
+    @(negedge hclk);
+    test_mode = 1'b1;
+    fork
+      access(1'b0, ADDR_CLUSTERS, '0, rdata, result, 3'd2, 1'b1);
+      begin
+        repeat (2)
+          @(negedge hclk);
+        hresetn = 1'b0;
+        drive_address(0, 1'b1);
+        @(posedge hclk);
+        @(posedge hclk_sample);
+        if (hreadyout !== 1'b1)
+          fail("with test_mode, hreadyout is still 0 one edge after hresetn fell during an access");
+        repeat (8)
+          @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    first_access_served("a bus reset in test mode");
+    bus_unlock();
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(posedge clk_sample);
+    if (s_axis_tready !== 1'b0)
+      fail("with test_mode, s_axis_tready is still 1 one edge after rst_n fell");
+    repeat (3)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_released();
+    test_mode = 1'b0;
+    read_after_reset(ADDR_CTRL, rdata);
+    if (rdata != 0)
+      fail($sformatf("CTRL reads %h after a core reset in test mode", rdata));
+  endtask
+
   task automatic run_reset_min();
     load_case("ahb");
     require_plain_case();
@@ -1820,6 +1882,7 @@ module ccf_top_tb;
       sweep_minimum_resets(which);
     check_recovery("the stepped resets");
     check_counters(1'b1);
+    check_test_mode_resets();
   endtask
 
   // test selection, one process for each run
