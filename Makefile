@@ -1,1 +1,2 @@
 include flow/flow.mk
+include tests/ci.mk

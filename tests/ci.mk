@@ -1,0 +1,30 @@
+# continuous integration: function at both levels, the tile through global
+# placement with its floorplan checks, and sign-off's early checks on each level
+CI_OUT := build/ci
+CI_JOBS ?= 6
+CI_STEPS := ci-model ci-xcheck ci-top-function ci-tile-function ci-tile-flow ci-early
+
+.PHONY: ci $(CI_STEPS)
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-model:
+	python3 tests/test_model.py
+	python3 model/ccf_model.py tests/cases/*
+
+ci-xcheck:
+	python3 tests/xcheck.py
+
+ci-top-function:
+	signoff run signoff/ccf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ccf_top
+
+ci-tile-function:
+	signoff run signoff/ccf_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ccf_tile
+
+ci-tile-flow:
+	$(MAKE) -f flow/level.mk LEVEL=ccf_tile ci
+
+ci-early: ci-tile-flow
+	$(MAKE) -f flow/level.mk LEVEL=ccf_tile early
+	$(MAKE) -f flow/level.mk LEVEL=ccf_top synth early
