@@ -57,7 +57,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ccf_model.py",
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
+  "flow": {"config": "flow/ccf_tile.cfg.mk", "sdc": ["flow/sdc/ccf_tile.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -63,7 +63,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ccf_model.py",
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
+  "flow": {"config": "flow/ccf_top.cfg.mk", "sdc": ["flow/sdc/ccf_top.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

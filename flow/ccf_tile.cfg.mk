@@ -2,7 +2,7 @@ export DESIGN := ccf_tile
 export SDC_FILE := flow/sdc/ccf_tile.sdc
 
 # synthesis
-RTL_FILES ?= rtl/ccf_pkg.sv rtl/ccf_clock_gate.sv rtl/ccf_tile.sv $(wildcard rtl/ccf_tile_*.sv)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ccf_tile.json"))["files"]))')
 export RTL_FILES
 export SYNTH_BLACKBOXES :=
 export MACRO_NAMES :=

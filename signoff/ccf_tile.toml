@@ -1,6 +1,32 @@
 include = "signoff/ccf_tile.limits.toml"
 design = "designs/ccf_tile.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ccf_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ccf_tile.sdc"]
+
+# tile ports: 376 ps outside on every port, so that the top delivers and
+# captures within 250 ps and keeps 126 ps for skew between levels and derate
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # the top's memories, simulated when the tile is tested in the top's testbench
 [[macro]]
 name = "fakeram7_64x28"
@@ -9,3 +35,7 @@ model = ["sim/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+[files]
+synth = "build/ccf_tile/1_synth/ccf_tile.v"
+odb = "build/ccf_tile/5_place/ccf_tile.odb"

@@ -26,5 +26,5 @@ ci-tile-flow:
 	$(MAKE) -f flow/level.mk LEVEL=ccf_tile ci
 
 ci-early: ci-tile-flow
-	$(MAKE) -f flow/level.mk LEVEL=ccf_tile early
-	$(MAKE) -f flow/level.mk LEVEL=ccf_top synth early
+	$(MAKE) ccf_tile-early
+	$(MAKE) ccf_top-early

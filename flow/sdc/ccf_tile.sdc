@@ -11,9 +11,12 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls
-# The flow's own mode leaves both free at the functional clocks, so that repair buffers their nets and
-# times the scan paths. Sign-off holds them in each of its two modes.
-if {$mode eq "func"} {
+if {$mode eq "flow"} {
+  # The flow's own mode leaves both controls free, so that repair sizes their nets and both the functional
+  # and the scan paths are timed. Each sign-off mode holds them static by case analysis, so test_mode's own
+  # paths through the reset bypass are not timed here, and scan_en counts from the edge (below).
+  set_false_path -from [get_ports test_mode]
+} elseif {$mode eq "func"} {
   # functional mode: clock gates follow their enables and every reset passes its synchronizer
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -50,9 +53,11 @@ set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max $budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set control_budget [expr {$mode eq "flow" ? 0 : $budget}]
+set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -26,9 +26,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # test controls
-# The flow's own mode leaves both free at the functional clocks, so that repair buffers their nets and
-# times the scan paths. Sign-off holds them in each of its two modes.
-if {$mode eq "func"} {
+if {$mode eq "flow"} {
+  # The flow's own mode leaves both controls free, so that repair sizes their nets and both the functional
+  # and the scan paths are timed. Each sign-off mode holds them static by case analysis, so test_mode's own
+  # paths through the reset bypass are not timed here, and scan_en counts from the edge (below).
+  set_false_path -from [get_ports test_mode]
+} elseif {$mode eq "func"} {
   # functional mode: clock gates follow their enables and every reset passes its synchronizer
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -89,7 +92,8 @@ if {$timing eq "func"} {
 # The last chain holds the hclk flops, so its two ports are timed against hclk.
 set chains [llength [get_ports scan_in*]]
 set bus_chain [expr {$chains - 1}]
-set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set control_budget [expr {$mode eq "flow" ? 0 : $test_budget}]
+set_input_delay {*}$core -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 for {set chain 0} {$chain < $bus_chain} {incr chain} {
   set_input_delay {*}$core -max $test_budget [get_ports scan_in\[$chain\]]

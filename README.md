@@ -16,7 +16,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ![Placed top level](runs/ccf_top_place.png)
 
-The picture shows the placed top (run P1): twelve tiles in three rows of four,
+The picture shows the placed top (run P1, `make pictures`): twelve tiles in three rows of four,
 the calibration SRAMs in the west strip, the grid SRAMs in the east strip and
 the empty keep-out in the northeast corner.
 
@@ -28,11 +28,11 @@ clock trees, routing, GDS and a full `signoff run` are the next work.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS | 941 ps | placed WNS: tile SEE_TILE_WNS, top SEE_TOP_WNS | P1 |
+| core clock at SS | 941 ps | placed WNS (ideal clocks): tile +105.2 ps, top -39.7 ps | P1 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench B1, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench B1 |
 | bench on RTL | every run passes | 9 of 9 runs pass | bench B1 |
-| mutants caught (all, control) | 85%, 70% | SEE_MUTANTS | M1 |
+| mutants caught (all, control) | 85%, 70% | top 25 of 30 (open), 17 of 20; tile 27 of 30, 19 of 20 | bench B1 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12 (whole design about 630,000 cells) | S1 |
 | tile cells after synthesis | planned 48,000 | 47,897 | S1 |
 | top's own cells after synthesis | planned 40,000 | 54,830 | S1 |
