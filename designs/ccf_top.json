@@ -26,7 +26,8 @@
   "inc": [],
   "macros": [
     {"name": "fakeram7_64x28", "blackbox": true, "model": "sim/fakeram7_64x28.sv"},
-    {"name": "fakeram7_256x32", "blackbox": true, "model": "sim/fakeram7_256x32.sv"}
+    {"name": "fakeram7_256x32", "blackbox": true, "model": "sim/fakeram7_256x32.sv"},
+    {"name": "ccf_tile", "blackbox": false}
   ],
   "clocks": [
     {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},

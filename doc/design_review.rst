@@ -40,7 +40,8 @@ Findings
        return the old word in a write cycle and give X after an edge with
        the chip enable low. signoff uses them as the macro models.
      - ``test=ahb``: write, read back, rewrite with cleared bits and read
-       again, on both tables; gate-level runs from all ones.
+       again, on both tables. The gate-level runs from all ones are still
+       open.
    * - R3
      - With ``s_axis_tready`` driven by a stall copy, the stall was high in
        reset and held every clock gate shut, so synchronous resets never
@@ -49,8 +50,9 @@ Findings
      - The stall copies reset to 0, ``s_axis_tready`` is a register of its
        own and every clock-gate enable of a group with a reset includes the
        reset.
-     - ``test=core_reset`` (core reset in mid-frame); the four-state Icarus
-       run; gate-level runs from all ones.
+     - ``test=core_reset`` (core reset in mid-frame) and the four-state
+       Icarus run after reset. The gate-level runs from all ones are still
+       open.
    * - R4
      - A core reset between the acknowledge and the bus side's sample of
        the response returns OKAY with reset data, or loses a write.
@@ -79,15 +81,17 @@ Findings
        of its launching edge and captures every tile output within 250 ps
        of the pin. The tile is closed against 376 ps on every port.
      - Flat timing across both levels at SS, including ``stall_q`` to every
-       tile clock-gate enable. Open until the final netlists exist.
+       tile clock-gate enable. Still open: it needs the routed netlists and
+       parasitics of both levels.
    * - R7
      - The banks, input register, thresholds and registered sums give at
        least 4,900 tile flops, and 3,900 um2 of cells in an 86 x 61 um
        outline is 74%, not 58%.
      - serious
      - The tile outline and the die are derived from the first synthesis.
-     - Flop count and placed area of the first tile run (runs record);
-       the floorplan check on utilization.
+     - Flop count and area of the first synthesis and placement (runs
+       record, sections Cell counts and Placement); the floorplan check on
+       utilization in CI.
    * - R8
      - An S seed at global (3, 3) with C seeds of sum 40,000 at (4, 4) in
        tile 5 and 1,000 at (2, 2) in tile 0 is paired with (2, 2).
@@ -118,13 +122,15 @@ Findings
      - minor
      - No clamp. The specification states the bound.
      - Largest-sum frame in the ``review`` case; coverage of
-       ``ccf_correct``.
+       ``ccf_correct`` (every line and branch reached in the one coverage
+       run).
    * - R12
      - A stage has about 760 ps of logic after the derate, not 800, and the
        tile clock pins' centroid lies below the array centre.
      - minor
      - Both taken into the plan.
-     - Placed timing at SS; the skew check after the clock tree.
+     - Placed timing at SS (runs record, section Placement). The skew
+       check is still open until the clock trees are built.
    * - R13
      - The planned cell counts were read as ceilings.
      - none
@@ -137,19 +143,21 @@ Findings
      - serious
      - Testbench checkers attach only to the top's ports. Inner properties
        are assertions inside the RTL modules.
-     - ``signoff run --only bench`` and the gate-level runs; a FIFO
-       overfill trips the RTL assertion.
+     - ``signoff run --only bench``. The gate-level runs and a deliberate
+       FIFO overfill that trips the RTL assertion are still open.
    * - R15
      - Synthesis merges the three stall copies, which have one next state.
      - minor
      - The copies are kept apart in synthesis.
-     - Count of stall registers in the synthesized netlist.
+     - ``tests/check_stall_copies.py`` on the synthesized top, in CI.
    * - R16
      - M8 straps cannot meet the tiles' M6 straps, because both layers run
        horizontally.
      - minor
      - The vertical M9 straps join the tile straps by stacked vias.
-     - signoff grid check and the unconnected-supply check of the flow.
+     - The unconnected-supply check of the flow after global placement, in
+       CI. The signoff grid check is still open until the layout is
+       routed.
    * - D1
      - A core reset alone after beat 30 leaves the external deframer in
        mid-frame. Without a rule every later frame stays shifted, or tile

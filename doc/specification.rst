@@ -134,10 +134,11 @@ the calibrated S value in bits 32k+15:32k and the calibrated C value in bits
 32k+31:32k+16.
 
 The top also drives ``thr_s`` and ``thr_c`` to every tile from an active pair
-of registers. The active pair is loaded from the programmed thresholds when
-beat 0 of a frame is accepted into I0, and holds until beat 0 of the next
-frame. A threshold write therefore applies from the first frame whose beat 0
-is accepted after the write.
+of registers. The active pair is loaded from the programmed thresholds in the
+cycle after beat 0 of a frame is accepted into I0, and holds until the same
+point of the next frame. A threshold write carried out in the cycle of that
+acceptance or earlier applies to the frame, and a later one applies from the
+next frame.
 
 Tile capture
 ~~~~~~~~~~~~

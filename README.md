@@ -70,5 +70,6 @@ reruns only when the content of its inputs changes.
 | model and cases | `python3 tests/test_model.py` | hand-worked arithmetic and the committed expectations |
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers |
+| stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis |
 
-Each was seen to fail once on a bad input (runs record, section Own checks).
+Each was seen to fail once on a bad input (runs record, Own checks).
