@@ -61,7 +61,7 @@ def main():
         if options.rtl and path.parent == ROOT / "rtl":
             path = options.rtl.resolve() / path.name
         sources.append(path)
-    models = [ROOT / macro["model"] for macro in design["macros"]]
+    models = [ROOT / macro["model"] for macro in design["macros"] if macro.get("blackbox")]
     bench = ROOT / "tests" / "ccf_xcheck_tb.sv"
     for path in sources + models + [bench]:
         if not path.is_file():
