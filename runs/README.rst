@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run that decided something. Figures are at SS (0.63 V,
+Each row is one run that decided something. Runs S1 and P1 were made from
+the RTL, constraints and flow of commit f176d57. Figures are at SS (0.63 V,
 100 C) with the 941 ps clock, 28 ps of setup uncertainty and 5% derate, with
 ideal clocks, since no clock tree is built yet. Hold, overflow and DRC need a
 clock tree and routing and were not run.

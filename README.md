@@ -41,7 +41,10 @@ clock trees, routing, GDS and a full `signoff run` are the next work.
 | tile utilization | 58% | 48% at placement (before scan and clock tree) | P1 |
 | hold at FF, skew, IR drop, DRC, LVS | see limits | not yet run | |
 
-The runs are recorded in `runs/`. What is open stands in `signoff/pending`.
+Runs S1 and P1 were made from the sources of commit f176d57, and bench B1
+figures from the CI run of the landing commit (the mutant and coverage
+figures from the runs record). The runs are recorded in `runs/`. What is open
+stands in `signoff/pending`.
 
 ## Building and testing
 
