@@ -12,3 +12,15 @@ runs/$(1)_place.png: build/$(1)/5_place/$(1).odb flow/layout_boxes.py flow/layou
 	$$(PYTHON_EXE) flow/layout_image.py build/$(1)/5_place/$(1).boxes $$@ $$(PICTURE_WIDTH_$(1))
 endef
 $(foreach level,ccf_tile ccf_top,$(eval $(call picture,$(level))))
+
+# every level from a clean checkout to GDS, sign-off of each level, then the project's own checks
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-ccf_tile signoff-ccf_top own-checks
+
+signoff: signoff-ccf_tile signoff-ccf_top own-checks
+
+signoff-ccf_tile: ccf_tile-gds ccf_tile-views
+	signoff run signoff/ccf_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-ccf_top: ccf_top-gds signoff-ccf_tile
+	signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS)

@@ -18,7 +18,7 @@ export FLOOR_ASPECT := 1.0
 export FLOOR_PIN_LAYER := M5
 
 # scan
-export SCAN_CHAINS := 0
+export SCAN_CHAINS := 2
 
 # power grid
 export PDN_SCRIPT := flow/pdn_tile.tcl
@@ -27,3 +27,8 @@ export PDN_SCRIPT := flow/pdn_tile.tcl
 export PLACE_DENSITY := 0.66
 export ROUTE_LAYERS := M2-M6
 export CLOCK_LAYERS := M4-M6
+
+# clock tree and routing
+# Hold inside a tile reads a few ps worse in flat timing than alone, so the tile keeps a margin.
+export HOLD_MARGIN := 10
+export ROUTE_ADJUSTMENT := 0.3

@@ -6,8 +6,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 export SYNTH_BLACKBOXES := ccf_tile
 export MACRO_NAMES := fakeram7_64x28 fakeram7_256x32
+# The tile's abstract from its placement serves until the top's clock tree, which is built against the
+# routed tile's views at each corner.
 export BLOCK_LEFS := build/ccf_tile/6_abstract/ccf_tile.lef
-export BLOCK_LIBS := build/ccf_tile/6_abstract/ccf_tile.lib
+export BLOCK_EARLY_LIB := build/ccf_tile/6_abstract/ccf_tile.lib
+export BLOCK_LIBS_SLOW := build/ccf_tile/views/ccf_tile_SS.lib
+export BLOCK_LIBS_TYPICAL := build/ccf_tile/views/ccf_tile_TT.lib
+export BLOCK_LIBS_FAST := build/ccf_tile/views/ccf_tile_FF.lib
+export BLOCK_GDS := build/ccf_tile/views/ccf_tile.gds
 export SYNTH_VT := LVT SLVT
 export SYNTH_ABC_PERIOD := 941
 
@@ -27,7 +33,7 @@ export FLOOR_CAL_ORIENT := R0
 export FLOOR_GRID_ORIENT := R0
 
 # scan
-export SCAN_CHAINS := 0
+export SCAN_CHAINS := 25
 
 # power grid
 export PDN_SCRIPT := flow/pdn_top.tcl
@@ -36,3 +42,9 @@ export PDN_SCRIPT := flow/pdn_top.tcl
 export PLACE_DENSITY := 0.60
 export ROUTE_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
+# An unbuffered net across the die, such as a table read-back, takes over 200 ps at the slow corner.
+export MAX_WIRE_LENGTH := 150
+
+# clock tree and routing
+export HOLD_MARGIN := 5
+export ROUTE_ADJUSTMENT := 0.3

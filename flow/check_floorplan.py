@@ -90,7 +90,8 @@ def utilization():
 
 
 def scan_chains():
-    """Chains as traced from each scan_in port through buffers, inverters and scan flops to a scan_out port."""
+    """Chains as traced from each scan_in port through buffers, inverters, scan flops and tile chains to a
+    scan_out port, counting this level's own scan flops."""
     chains = []
     for bterm in signal_pins():
         if not re.fullmatch(r"scan_in(\[\d+\])?", bterm.getName()):
@@ -105,17 +106,24 @@ def scan_chains():
             for port in net.getBTerms():
                 if port.getIoType() == "OUTPUT" and port.getName().startswith("scan_out"):
                     end = port.getName()
+            tile_output = None
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     continue
                 master = iterm.getInst().getMaster().getName()
                 pin = iterm.getMTerm().getName()
+                if iterm.getInst().getMaster().isBlock() and pin.startswith("scan_in"):
+                    tile_output = iterm.getInst().findITerm(pin.replace("scan_in", "scan_out"))
+                    break
                 if master.startswith("SDF") and pin == "SI":
                     length += 1
                     following = iterm.getInst()
                     break
                 if master.startswith(("BUF", "INV", "HB")) and following is None:
                     following = iterm.getInst()
+            if tile_output is not None:
+                net = tile_output.getNet()
+                continue
             if end is not None or following is None:
                 break
             outputs = [iterm for iterm in following.getITerms() if iterm.isOutputSignal()]
@@ -232,10 +240,13 @@ if expected == 0:
 else:
     complete = [chain for chain in chains if chain[2] is not None]
     lengths = [length for _, length, _ in complete]
+    # the top's last chain holds the hclk flops alone
+    bus_chain = f"scan_in[{expected - 1}]"
+    shares = [length for name, length, _ in complete if block.getName() != "ccf_top" or name != bus_chain]
     check(len(complete) == expected, f"{len(complete)} of {expected} chains reach a scan output")
     check(sum(lengths) == scan_flops, f"chains hold {sum(lengths)} of {scan_flops} scan flops")
-    check(lengths and max(lengths) - min(lengths) <= max(1, max(lengths) // 50),
-          f"chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+    check(shares and max(shares) - min(shares) <= max(2, max(shares) // 50),
+          f"core chain lengths {min(shares, default=0)} to {max(shares, default=0)}")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

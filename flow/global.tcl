@@ -1,11 +1,21 @@
 source flow/load.tcl
 
+# scan flops
+if {$::env(SCAN_CHAINS) > 0} {
+  source flow/scan_replace.tcl
+}
+
 # port buffers
 buffer_ports
 
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
+
+# scan chains by location
+if {$::env(SCAN_CHAINS) > 0} {
+  source flow/scan_stitch.tcl
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

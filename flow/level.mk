@@ -28,8 +28,12 @@ first_vt := $(call vt_tag,$(firstword $(SYNTH_VT)))
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export SLOW_LIBS := $(call corner_libs,$(SYNTH_VT),SS)
+export TYPICAL_LIBS := $(call corner_libs,$(SYNTH_VT),TT)
+export FAST_LIBS := $(call corner_libs,$(SYNTH_VT),FF)
+export CELL_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 export MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
-export MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(BLOCK_LIBS)
+# The memories have one view, which serves every corner.
+export MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # synthesis settings shared by the levels
 export SYNTH_LIBS := $(SLOW_LIBS)
@@ -47,6 +51,9 @@ export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_$(first_vt)
 export TAP_DISTANCE := 25
 export DONT_USE := $(SYNTH_DONT_USE)
+# Rows take the threshold implant of the cells beside them, so each threshold needs its own filler.
+export FILL_CELLS := $(foreach vt,$(SYNTH_VT),$(foreach cell,FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 
 # A stage reruns when the content of its inputs or settings changes, never on a date alone. Its
 # stamp holds a hash of both and is rewritten only when that hash moves.
@@ -57,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global place abstract check early ci
+.PHONY: FORCE synth floorplan pdn global place abstract cts route final gds views handoff check early ci
 FORCE:
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -66,6 +73,12 @@ pdn: $(BUILD)/3_pdn/$(DESIGN).odb
 global: $(BUILD)/4_global/$(DESIGN).odb
 place: $(BUILD)/5_place/$(DESIGN).odb
 abstract: $(BUILD)/6_abstract/$(DESIGN).lib
+cts: $(BUILD)/7_cts/$(DESIGN).odb
+route: $(BUILD)/8_route/$(DESIGN).odb
+final: $(BUILD)/9_final/$(DESIGN).spef
+gds: $(BUILD)/9_final/$(DESIGN).gds
+views: $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_TT.lib $(BUILD)/views/$(DESIGN)_FF.lib \
+  $(BUILD)/views/$(DESIGN).gds
 
 # synthesis
 SYNTH_SETTINGS := SYNTH_BLACKBOXES SYNTH_LIBS SYNTH_DFF_LIB SYNTH_DONT_USE SYNTH_ABC_DRIVER SYNTH_ABC_LOAD \
@@ -93,20 +106,23 @@ $(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/2_floorplan/$(DESIGN).odb $(OPENROAD) $(PDN_SCRIPT) -log $(@D)/pdn.log
 
 # global placement
-GLOBAL_SETTINGS := SLOW_LIBS PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
-$(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl FORCE
+GLOBAL_SETTINGS := SLOW_LIBS BLOCK_EARLY_LIB PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
+$(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl flow/scan_replace.tcl \
+  flow/scan_stitch.tcl $(BLOCK_EARLY_LIB) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 
 $(BUILD)/4_global/$(DESIGN).odb: $(BUILD)/4_global/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb $(OPENROAD) flow/global.tcl -log $(@D)/global.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb BLOCK_LIBS_SLOW="$(BLOCK_EARLY_LIB)" $(OPENROAD) flow/global.tcl \
+	  -log $(@D)/global.log
 
 # repair and detailed placement
-PLACE_SETTINGS := SLOW_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE
+PLACE_SETTINGS := SLOW_LIBS BLOCK_EARLY_LIB ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)
 $(BUILD)/5_place/inputs.sha: $(BUILD)/4_global/$(DESIGN).odb $(SDC_FILE) flow/place.tcl flow/load.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb $(OPENROAD) flow/place.tcl -log $(@D)/place.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb BLOCK_LIBS_SLOW="$(BLOCK_EARLY_LIB)" $(OPENROAD) flow/place.tcl \
+	  -log $(@D)/place.log
 
 # abstract for the level above in the functional mode, an estimate until the block is routed
 $(BUILD)/6_abstract/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/abstract.tcl flow/load.tcl FORCE
@@ -115,6 +131,73 @@ $(BUILD)/6_abstract/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/
 $(BUILD)/6_abstract/$(DESIGN).lib: $(BUILD)/6_abstract/inputs.sha
 	STAGE_DIR=$(@D) SIGNOFF_MODE=func INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb $(OPENROAD) flow/abstract.tcl \
 	  -log $(@D)/abstract.log
+
+# clock tree and repair at both corners
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE HOLD_MARGIN BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+$(BUILD)/7_cts/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/cts.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) \
+  $(BLOCK_LIBS_FAST) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb CORNERS="slow fast" $(OPENROAD) flow/cts.tcl \
+	  -log $(@D)/cts.log
+
+# routing, antennas and filler
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)
+$(BUILD)/8_route/inputs.sha: $(BUILD)/7_cts/$(DESIGN).odb $(SDC_FILE) flow/route.tcl flow/load.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/7_cts/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/route.tcl -log $(@D)/route.log
+
+# extraction, netlist and DEF
+$(BUILD)/9_final/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD)/9_final/$(DESIGN).spef: $(BUILD)/9_final/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/final.tcl -log $(@D)/final.log
+
+# layout stream: the DEF with the kit's cells, and at the top the tiles' own streams
+$(BUILD)/9_final/klayout.lyt: $(BUILD)/9_final/$(DESIGN).spef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --reference-dir $(abspath $(@D))
+
+$(BUILD)/9_final/$(DESIGN).gds: $(BUILD)/9_final/klayout.lyt $(BLOCK_GDS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/9_final/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$< -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	! grep -q '^\[ERROR\]' $(@D)/gds.log
+
+# hand-off views of a hardened level, one corner a session, from an SDC that leaves the clock undriven
+VIEW_INPUTS := $(BUILD)/9_final/$(DESIGN).spef flow/views.tcl flow/load.tcl $(SDC_FILE)
+$(BUILD)/views/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
+	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_SS.log
+
+$(BUILD)/views/$(DESIGN)_TT.lib: $(VIEW_INPUTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=typical CLOCK_TREE_BUILT=1 \
+	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_TT.log
+
+$(BUILD)/views/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
+	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_FF.log
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib
+
+$(BUILD)/views/$(DESIGN).gds: $(BUILD)/9_final/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# hand-off set
+handoff: views
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_*.lib $(BUILD)/handoff/
+	cp $(BUILD)/9_final/$(DESIGN).v $(BUILD)/9_final/$(DESIGN).spef $(SDC_FILE) $(BUILD)/handoff/
 
 # floorplan targets on the placed design
 check: $(BUILD)/4_global/$(DESIGN).odb

@@ -2,7 +2,12 @@ source flow/load.tcl
 estimate_parasitics -placement
 
 # electrical repair
-repair_design
+# The top's strips lie far apart, so its long nets are also buffered by length.
+set repair_args {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  set repair_args [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design {*}$repair_args
 global_connect
 
 # legal placement

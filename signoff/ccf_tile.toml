@@ -36,6 +36,21 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# Every tile reset is synchronous, so the tile has no reset bypass for test_mode to select. The port is
+# kept so that every tile has the top's full set of test controls.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's resets are synchronous and have no test bypass"
+
+# scan flops and chains are inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin before placement and stitches the chains by location after it"
+
 [files]
 synth = "build/ccf_tile/1_synth/ccf_tile.v"
-odb = "build/ccf_tile/5_place/ccf_tile.odb"
+odb = "build/ccf_tile/8_route/ccf_tile.odb"
+gds = "build/ccf_tile/9_final/ccf_tile.gds"

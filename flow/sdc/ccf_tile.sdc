@@ -1,5 +1,5 @@
 set mode $::env(SIGNOFF_MODE)
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow view}} {
   error "ccf_tile.sdc: no mode $mode"
 }
 set timing [expr {$mode eq "shift" ? "shift" : "func"}]
@@ -16,7 +16,7 @@ if {$mode eq "flow"} {
   # and the scan paths are timed. Each sign-off mode holds them static by case analysis, so test_mode's own
   # paths through the reset bypass are not timed here, and scan_en counts from the edge (below).
   set_false_path -from [get_ports test_mode]
-} elseif {$mode eq "func"} {
+} elseif {$mode in {func view}} {
   # functional mode: clock gates follow their enables and every reset passes its synchronizer
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -29,7 +29,14 @@ if {$mode eq "flow"} {
 # drivers and loads
 set inputs [get_ports -filter "direction == input" *]
 set outputs [get_ports -filter "direction == output" *]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+# The hand-off views leave the clock undriven, since the top's own tree drives it.
+set driven {}
+foreach port $inputs {
+  if {$mode ne "view" || [get_full_name $port] ne "clk"} {
+    lappend driven $port
+  }
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
 set_load 4 $outputs
 
 # port budgets

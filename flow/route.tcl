@@ -1,0 +1,46 @@
+source flow/load.tcl
+set reports $::env(STAGE_DIR)/reports.txt
+
+# global routing
+set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# repair on global-route parasitics at both corners
+estimate_parasitics -global_routing
+set repair_args {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  set repair_args [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design {*}$repair_args
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+tee -file $reports { report_worst_slack -max -digits 1 }
+tee -append -file $reports { report_worst_slack -min -digits 1 }
+tee -append -file $reports { report_tns -digits 1 }
+write_db $::env(STAGE_DIR)/$::env(DESIGN)_grt.odb
+
+# antennas, then detailed routing
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10
+if {[repair_antennas -ratio_margin 30]} {
+  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+}
+tee -append -file $reports { check_antennas }
+write_db $::env(STAGE_DIR)/$::env(DESIGN)_drt.odb
+
+# filler
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
