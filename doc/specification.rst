@@ -449,6 +449,35 @@ chains 0 and 1, and chain ``K`` - 1 holds the ``hclk`` flops. The RTL carries
 the scan ports, with outputs tied low, and the scan flops and chains are
 inserted after synthesis.
 
+Every flop is replaced by the ``SDFH`` flop of the same drive and threshold
+voltage before global placement, with ``SE`` on ``scan_en``. The chains are
+stitched by location after global placement. A tile's west half forms chain
+0 and its east half chain 1, each in a serpentine over rows 5 um tall. At
+the top the ``clk`` flops are cut into 24 equal shares along one serpentine
+over the die, and share c runs from ``scan_in[c]`` into tile c/2's chain c
+mod 2, whose ``scan_out`` is the top's ``scan_out[c]``. A synchronizer's
+first stage is always followed in its chain by its own second stage, so no
+chain ends on a first stage and a first stage drives no other flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+   * - ``ccf_tile``
+     - 2
+     - 2,170 and 2,171
+   * - ``ccf_top``, ``clk``
+     - 24
+     - 191 of the top's own, then 2,170 or 2,171 in the tile
+   * - ``ccf_top``, ``hclk``
+     - 1
+     - 97
+
+Each SDFH flop has an inverted output only, so the data inverts at every
+flop of a chain.
+
 Latency
 -------
 
@@ -456,3 +485,70 @@ From the acceptance of a frame's last beat to the transfer of its last word,
 without backpressure, the planned latency is about 50 cycles: 9 to the tile
 bank, 6 in the tile, up to 20 for the last tile row's records, 2 of
 collection, 8 of correction and 2 of output. The limit is 96 cycles.
+
+Floorplan
+---------
+
+The tile is a square hard macro of 111.9 x 112.3 um with a core inset of
+0.54 um on each side. All 229 signal pins lie on its south edge on M5, with
+``clk`` at the middle, the broadcast lanes 0 and 1 and chain 0 to its west
+and lanes 2 and 3, the cluster port and chain 1 to its east. The tile routes
+on M1 to M6.
+
+The top is a rectangle of 617.4 x 386.1 um (1.60:1). Its twelve tiles stand
+in three rows of four, 10 um apart, with the west strip (36 um) holding the
+input stage, the calibration and its eight 64x28 memories, and the east strip
+(15% of the die width) holding collection, correction, output and the four
+256x32 memories. The memories' pins are on their west edges, so each column
+faces west toward the logic it serves. The strip under the array (20 um)
+holds the register block and the AHB-Lite slave. The northeast keep-out of
+92.6 x 96.5 um (15% of the width by 25% of the height) has a placement
+blockage and routing obstructions on M1 to M7. Input stream pins are on the
+west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
+and test ports on the south edge. Top signals route on M1 to M7, and M8 and
+M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ccf_tile``
+     - ``ccf_top``
+   * - die (um)
+     - 111.9 x 112.3
+     - 617.4 x 386.1
+   * - core utilization after routing
+     - 54% (target 58%)
+     - 68% with the tiles and memories
+   * - routing layers
+     - M1 to M6
+     - M1 to M7, M8 and M9 for power
+
+Power grid
+----------
+
+The tile has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch and
+M6 straps 0.288 um wide at a 5.4 um pitch, which are its supply pins. The top
+has the same rails and M5 straps in its strips, M8 straps 1.6 um wide at a
+20 um pitch and M9 straps 1.6 um wide at a 40 um pitch, which are the top's
+supply pins. The M9 straps reach each tile's M6 straps through stacked vias,
+and the memories' M4 supply pins are joined from the M5 straps above them.
+The static drop limit of 3% is shared as 1% inside a tile and 2% at the top.
+
+Clock trees
+-----------
+
+Each level's tree is built on M4 to M6 (tile) or M4 to M7 (top) with LVT
+buffers, and every clock-gate output gets its own subtree. The tile's tree
+has an insertion delay of about 290 ps at the slow corner, which its Liberty
+views carry as the clock tree path of ``clk``.
+
+At the top the tree builder would put the tiles and memories on its macro
+tree, delay every register branch by the tiles' insertion delay and clock
+the memories far from the flops that feed them. The clock pins of the tiles
+and memories are therefore taken off before the tree is built, and they get
+trees of their own: a root buffer beside the clock pin, a buffer under each
+tile row and beside each memory column, and a buffer at each macro's clock
+pin. Delay stages are then added ahead of each macro's buffer until the
+macro is clocked with the mean of the top's registers at the slow corner,
+where a tile counts its pin arrival plus the insertion delay of its view.

@@ -6,10 +6,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 export SYNTH_BLACKBOXES := ccf_tile
 export MACRO_NAMES := fakeram7_64x28 fakeram7_256x32
-# The tile's abstract from its placement serves until the top's clock tree, which is built against the
-# routed tile's views at each corner.
-export BLOCK_LEFS := build/ccf_tile/6_abstract/ccf_tile.lef
-export BLOCK_EARLY_LIB := build/ccf_tile/6_abstract/ccf_tile.lib
+# the routed tile's views
+export BLOCK_LEFS := build/ccf_tile/views/ccf_tile.lef
 export BLOCK_LIBS_SLOW := build/ccf_tile/views/ccf_tile_SS.lib
 export BLOCK_LIBS_TYPICAL := build/ccf_tile/views/ccf_tile_TT.lib
 export BLOCK_LIBS_FAST := build/ccf_tile/views/ccf_tile_FF.lib

@@ -2,26 +2,18 @@ source flow/load.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# memory clock pins off the tree
-# The tree builder puts memories and tiles on one macro tree and clocks the memories well before the
-# flops that feed them. Each memory is hung on the register tree once it is built.
+# macro clock pins off the tree
+# With the tiles and memories on its macro tree, the tree builder delays every register branch by the
+# tiles' insertion delay and more (about 0.8 ns), and clocks the memories far from the flops that feed
+# them. The macros get trees of their own instead, aligned with the registers once these are built.
 set memories {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  lappend memories [$inst getName]
-  $pin disconnect
-}
-
-# tile clock pins off the tree
-# With the tiles on its macro tree, the tree builder delays every register branch by the tiles' insertion
-# delay and more (about 0.8 ns). The tiles get a short tree of their own instead, which starts early by
-# the tiles' own insertion delay.
 set tiles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ccf_tile"} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    lappend memories $inst
+    [$inst findITerm clk] disconnect
+  } elseif {$master eq "ccf_tile"} {
     lappend tiles $inst
     [$inst findITerm clk] disconnect
   }
@@ -33,8 +25,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# tile clock tree: a root buffer beside the clock pin, a buffer under the middle of each tile row and one
-# under each tile's clock pin
+# macro clock trees: a root buffer beside the clock pin, a buffer for each tile row or memory column,
+# and one beside each macro's clock pin
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -58,93 +50,53 @@ proc delay_stage {buffer index} {
   return $stage
 }
 
-set tile_buffers {}
-if {[llength $tiles]} {
-  set dbu [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+if {[llength $tiles] || [llength $memories]} {
   set clock_port [$block findBTerm clk]
   set port_box [$clock_port getBBox]
-  set root [clock_buffer tile_clock_root BUFx12_ASAP7_75t_L [$clock_port getNet] [$port_box xMin] \
+  set root [clock_buffer macro_clock_root BUFx12_ASAP7_75t_L [$clock_port getNet] [$port_box xMin] \
     [expr {[$port_box yMax] + 2 * $dbu}]]
-  set rows {}
+  set root_net [[$root findITerm Y] getNet]
+
+  # tiles by row, buffered under the row and under each clock pin
+  set groups {}
   foreach tile $tiles {
-    dict lappend rows [[$tile getBBox] yMin] $tile
+    dict lappend groups tile_row[[$tile getBBox] yMin] $tile
   }
-  set row_index 0
-  dict for {row_y row_tiles} $rows {
-    set pin_x [lmap tile $row_tiles {lindex [[$tile findITerm clk] getAvgXY] 1}]
-    set mean_x [expr {round([tcl::mathop::+ {*}$pin_x] / [llength $pin_x])}]
-    set row_buffer [clock_buffer tile_clock_row$row_index BUFx12_ASAP7_75t_L [[$root findITerm Y] getNet] $mean_x \
-      [expr {$row_y - 4 * $dbu}]]
-    foreach tile $row_tiles {
-      lassign [[$tile findITerm clk] getAvgXY] found x y
-      set tile_buffer [clock_buffer tile_clock_[llength $tile_buffers] BUFx8_ASAP7_75t_L [[$row_buffer findITerm Y] getNet] \
-        $x [expr {$row_y - 3 * $dbu}]]
-      [$tile findITerm clk] connect [[$tile_buffer findITerm Y] getNet]
-      lappend tile_buffers [list $tile $tile_buffer]
-    }
-    incr row_index
+  # memories by column, buffered beside the column and west of each clock pin
+  foreach memory $memories {
+    dict lappend groups memory_column[[$memory getBBox] xMin] $memory
   }
-}
-
-# each memory on the leaf net of the nearest flop that the ungated core clock reaches
-proc ungated_core_leaf {net} {
-  for {set depth 0} {$depth < 200} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk"}]
+  set group_index 0
+  dict for {group members} $groups {
+    set points [lmap inst $members {lrange [[$inst findITerm clk] getAvgXY] 1 2}]
+    set mean_x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+    set mean_y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+    if {[string match tile* $group]} {
+      set row_y [[[lindex $members 0] getBBox] yMin]
+      set group_buffer [clock_buffer macro_clock_group$group_index BUFx12_ASAP7_75t_L $root_net $mean_x \
+        [expr {$row_y - 4 * $dbu}]]
+    } else {
+      set group_buffer [clock_buffer macro_clock_group$group_index BUFx12_ASAP7_75t_L $root_net \
+        [expr {$mean_x - 4 * $dbu}] $mean_y]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    foreach inst $members {
+      lassign [[$inst findITerm clk] getAvgXY] found x y
+      if {[string match tile* $group]} {
+        set y [expr {[[$inst getBBox] yMin] - 3 * $dbu}]
+      } else {
+        set x [expr {$x - 2 * $dbu}]
       }
+      set buffer [clock_buffer macro_clock_[llength $macro_buffers] BUFx8_ASAP7_75t_L [[$group_buffer findITerm Y] getNet] $x $y]
+      [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
+      lappend macro_buffers [list $inst $buffer]
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+    incr group_index
   }
-  return 0
-}
 
-set leaves {}
-set core_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaves $net]} {
-    dict set leaves $net [ungated_core_leaf $net]
-  }
-  if {[dict get $leaves $net]} {
-    lappend core_flops [list $inst $net]
-  }
-}
-
-if {[llength $memories] && ![llength $core_flops]} {
-  error "cts: no flop on the ungated core clock to hang the memories on"
-}
-
-proc nearest_leaf {inst core_flops} {
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set best ""
-  foreach item $core_flops {
-    lassign $item other net
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  return [lindex $best 1]
-}
-foreach name $memories {
-  set inst [$block findInst $name]
-  set leaf [nearest_leaf $inst $core_flops]
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set buffer [clock_buffer [string map {/ _ [ _ ] _ . _} $name]_clock BUFx8_ASAP7_75t_L $leaf $x $y]
-  [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
-  puts "cts: $name clocked from [$leaf getName]"
+  # repeaters on the long macro clock nets
+  repair_clock_nets -max_wire_length 100
 }
 
 # constraints again, with port budgets from the built tree
@@ -155,8 +107,9 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# tile tree aligned with the registers: delay stages ahead of each tile's buffer until the tile's registers,
-# at its clock pin's arrival plus its insertion delay, are clocked with the top's registers at the slow corner
+# macro trees aligned with the registers: delay stages ahead of each macro's buffer until the macro, at its
+# clock pin's arrival plus its own insertion delay, is clocked with the mean of the top's registers at the
+# slow corner
 proc latest_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
@@ -169,30 +122,39 @@ proc latest_arrival {pin} {
   return [sta::time_sta_ui $latest]
 }
 
-if {[llength $tiles]} {
-  set library [open [lindex $::env(BLOCK_LIBS_SLOW) 0]]
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $library] -> insertion
-  close $library
+if {[llength $macro_buffers]} {
+  set tile_insertion 0.0
+  if {[llength $tiles]} {
+    set library [open [lindex $::env(BLOCK_LIBS_SLOW) 0]]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $library] -> tile_insertion
+    close $library
+  }
+  # A stage first takes a step of 24 ps, about a BUFx4's delay at the slow corner, and later rounds add one
+  # stage where a macro is still early.
   set stages 0
-  for {set round 0} {$round < 10} {incr round} {
-    set target [expr {[mean_clock_arrival clk slow] - $insertion}]
-    set arrivals [lmap item $tile_buffers {latest_arrival [get_pins [[lindex $item 0] getName]/clk]}]
+  for {set round 0} {$round < 8} {incr round} {
+    set mean [mean_clock_arrival clk slow]
     set added 0
-    foreach item $tile_buffers arrival $arrivals {
-      if {$target - $arrival > 12.0} {
-        delay_stage [lindex $item 1] [incr stages]
+    set early_most 0.0
+    foreach item $macro_buffers {
+      lassign $item inst buffer
+      set insertion [expr {[[$inst getMaster] getName] eq "ccf_tile" ? $tile_insertion : 0.0}]
+      set early [expr {$mean - $insertion - [latest_arrival [get_pins [$inst getName]/clk]]}]
+      set early_most [expr {max($early_most, $early)}]
+      set count [expr {$round == 0 ? int($early / 24.0) - 1 : ($early > 12.0)}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_stage $buffer [incr stages]
         incr added
       }
     }
-    puts [format "cts: tile clock pins from %.1f to %.1f ps against %.1f ps, %d stages added" \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $added]
+    puts [format "cts: macros up to %.1f ps early against %.1f ps, %d stages added" $early_most $mean $added]
     if {!$added} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "cts: $stages delay stages in the tile clock tree"
+  puts "cts: $stages delay stages in the macro clock trees"
 }
 report_clock_skew
 report_worst_slack -max

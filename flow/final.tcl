@@ -1,17 +1,17 @@
 source flow/load.tcl
 set out $::env(STAGE_DIR)/$::env(DESIGN)
 
+# netlist and layout, written ahead of extraction, which drops the router's patches
+write_verilog $out.v
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $out.pwr.v
+write_def $out.def
+
 # extracted parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out.spef
 foreach corner $corners {
   read_spef -corner $corner $out.spef
 }
-
-# netlist and layout
-write_verilog $out.v
-write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $out.pwr.v
-write_def $out.def
 
 # reports on extracted parasitics
 set reports $::env(STAGE_DIR)/reports.txt

@@ -22,7 +22,9 @@ def main(odb_file, box_file):
                 kind = "tile"
             elif master.isBlock():
                 kind = "macro"
-            elif master.isEndCap() or master.getType() == "CORE_WELLTAP":
+            elif master.isEndCap() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+                continue
+            elif master.getName().startswith(("FILLER", "DECAP")):
                 continue
             else:
                 kind = "cell"

@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global place abstract cts route final gds views handoff check early ci
+.PHONY: FORCE synth floorplan pdn global place cts route final gds views handoff check early ci
 FORCE:
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -72,7 +72,6 @@ floorplan: $(BUILD)/2_floorplan/$(DESIGN).odb
 pdn: $(BUILD)/3_pdn/$(DESIGN).odb
 global: $(BUILD)/4_global/$(DESIGN).odb
 place: $(BUILD)/5_place/$(DESIGN).odb
-abstract: $(BUILD)/6_abstract/$(DESIGN).lib
 cts: $(BUILD)/7_cts/$(DESIGN).odb
 route: $(BUILD)/8_route/$(DESIGN).odb
 final: $(BUILD)/9_final/$(DESIGN).spef
@@ -91,7 +90,7 @@ $(BUILD)/1_synth/$(DESIGN).v: $(BUILD)/1_synth/inputs.sha
 
 # floorplan
 FLOOR_SETTINGS := SLOW_LIBS CELL_LEFS MACRO_LEFS SITE TAP_CELL TAP_DISTANCE $(filter FLOOR_%,$(.VARIABLES))
-$(BUILD)/2_floorplan/inputs.sha: $(BUILD)/1_synth/$(DESIGN).v flow/floorplan.py flow/floorplan_$(DESIGN).py FORCE
+$(BUILD)/2_floorplan/inputs.sha: $(BUILD)/1_synth/$(DESIGN).v flow/floorplan.py flow/floorplan_$(DESIGN).py $(BLOCK_LEFS) FORCE
 	$(call stamp,$(sort $(FLOOR_SETTINGS)))
 
 $(BUILD)/2_floorplan/$(DESIGN).odb: $(BUILD)/2_floorplan/inputs.sha
@@ -106,31 +105,21 @@ $(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/2_floorplan/$(DESIGN).odb $(OPENROAD) $(PDN_SCRIPT) -log $(@D)/pdn.log
 
 # global placement
-GLOBAL_SETTINGS := SLOW_LIBS BLOCK_EARLY_LIB PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
+GLOBAL_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
 $(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl flow/scan_replace.tcl \
-  flow/scan_stitch.tcl $(BLOCK_EARLY_LIB) FORCE
+  flow/scan_stitch.tcl $(BLOCK_LIBS_SLOW) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 
 $(BUILD)/4_global/$(DESIGN).odb: $(BUILD)/4_global/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb BLOCK_LIBS_SLOW="$(BLOCK_EARLY_LIB)" $(OPENROAD) flow/global.tcl \
-	  -log $(@D)/global.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb $(OPENROAD) flow/global.tcl -log $(@D)/global.log
 
 # repair and detailed placement
-PLACE_SETTINGS := SLOW_LIBS BLOCK_EARLY_LIB ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)
+PLACE_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)
 $(BUILD)/5_place/inputs.sha: $(BUILD)/4_global/$(DESIGN).odb $(SDC_FILE) flow/place.tcl flow/load.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb BLOCK_LIBS_SLOW="$(BLOCK_EARLY_LIB)" $(OPENROAD) flow/place.tcl \
-	  -log $(@D)/place.log
-
-# abstract for the level above in the functional mode, an estimate until the block is routed
-$(BUILD)/6_abstract/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/abstract.tcl flow/load.tcl FORCE
-	$(call stamp,SLOW_LIBS)
-
-$(BUILD)/6_abstract/$(DESIGN).lib: $(BUILD)/6_abstract/inputs.sha
-	STAGE_DIR=$(@D) SIGNOFF_MODE=func INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb $(OPENROAD) flow/abstract.tcl \
-	  -log $(@D)/abstract.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb $(OPENROAD) flow/place.tcl -log $(@D)/place.log
 
 # clock tree and repair at both corners
 CTS_SETTINGS := SLOW_LIBS FAST_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE HOLD_MARGIN BLOCK_LIBS_SLOW BLOCK_LIBS_FAST

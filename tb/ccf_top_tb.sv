@@ -716,6 +716,7 @@ module ccf_top_tb;
     hresetn = 1'b0;
     repeat (10)
       @(posedge hclk);
+    $asserton;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge hclk);
@@ -1902,6 +1903,11 @@ module ccf_top_tb;
       $display("BENCH FAIL %s: %0d errors", test_name, all_failures());
     $finish;
   endtask
+
+  // A gate-level run starts from a random state, so the design's assertions are held off until both
+  // resets have reached every register.
+  initial
+    $assertoff;
 
   initial begin
     int seed;

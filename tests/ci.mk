@@ -27,5 +27,5 @@ ci-tile-flow:
 
 ci-early: ci-tile-flow
 	$(MAKE) ccf_tile-early
-	$(MAKE) ccf_top-early
+	$(MAKE) -f flow/level.mk LEVEL=ccf_top early
 	python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v
