@@ -19,6 +19,23 @@ SIGNOFF_JOBS ?= 8
 
 signoff: signoff-ccf_tile signoff-ccf_top own-checks
 
+# the project's own checks on the final netlists and layouts; make -k runs every one of them
+OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets
+.PHONY: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+check-xcheck:
+	python3 tests/xcheck.py
+
+check-scan-tile: ccf_tile-final
+	python3 tests/scan_shift.py ccf_tile build/ccf_tile/9_final/ccf_tile.v
+
+check-scan-top: ccf_top-final
+	python3 tests/scan_shift.py ccf_top build/ccf_top/9_final/ccf_top.v build/ccf_tile/9_final/ccf_tile.v
+
+check-targets: ccf_top-route
+	python3 tests/check_targets.py build/ccf_tile/8_route/ccf_tile.odb build/ccf_top/8_route/ccf_top.odb
+
 signoff-ccf_tile: ccf_tile-gds ccf_tile-views
 	signoff run signoff/ccf_tile.toml -j $(SIGNOFF_JOBS)
 

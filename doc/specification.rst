@@ -435,8 +435,8 @@ The remaining cycles are margin for the reset pipeline.
 that the core had started before the bus reset must end and the
 acknowledge must rise and fall before the slave can issue a new command. The
 core starts a command at most 3 ``clk`` cycles after its request
-synchronizer shows it, finishes it within 4 more and lowers the acknowledge
-3 cycles after seeing the request low, about 12 ns in all, and the bus side
+synchronizer shows it, finishes it within 5 more and lowers the acknowledge
+3 cycles after seeing the request low, about 13 ns in all, and the bus side
 needs 2 ``hclk`` cycles to see the acknowledge fall.
 
 Scan

@@ -40,11 +40,14 @@ if len(tiles) % 4 or len(calibration) != 8 or len(grid) != 4:
     raise SystemExit(f"floorplan: {len(tiles)} tiles, {len(calibration)} and {len(grid)} memories")
 
 # tile array
-# Tile pitches are whole sites and whole row pairs, so every tile sees the top's rails as it saw its own.
+# Tile pitches are whole row pairs, so every tile sees the top's rails as it saw its own. Across, a tile
+# stands on a whole number of sites and of M5 tracks (432 nm), so its pins, which lie on its own M5
+# tracks, lie on the top's too.
 tile_width = um(tiles[0].getMaster().getWidth())
 tile_height = um(tiles[0].getMaster().getHeight())
 channel = float(os.environ["FLOOR_CHANNEL"])
-pitch_x = math.floor((tile_width + channel) / SITE_WIDTH) * SITE_WIDTH
+TILE_STEP = 0.432
+pitch_x = math.floor((tile_width + channel) / TILE_STEP) * TILE_STEP
 pitch_y = math.floor((tile_height + channel) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
 rows = len(tiles) // 4
 array_width = 3 * pitch_x + tile_width
@@ -70,7 +73,7 @@ design.evalTclString(
 )
 design.evalTclString(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 
-array_x = math.ceil((margin + west) / SITE_WIDTH) * SITE_WIDTH
+array_x = math.ceil((margin + west) / TILE_STEP) * TILE_STEP
 array_y = math.ceil((margin + south) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
 for index, tile in enumerate(tiles):
     row, column = divmod(index, 4)

@@ -41,6 +41,8 @@ module ccf_calibrate
   logic [7:0][27:0]                  bank_word;
 
   logic [7:0]                        table_select_q;
+  logic [27:0]                       table_word;
+  logic                              table_clk;
 
   // stage valids
   ccf_clock_gate u_valid_gate (
@@ -176,15 +178,28 @@ module ccf_calibrate
   assign cal_data = i5_cal;
 
   // table read data
+  // The word is registered beside the memories, one cycle after the read, because the register block
+  // that takes it lies across the die.
   always_ff @(posedge clk) begin
     table_select_q <= tbl_en;
   end
 
   always_comb begin
-    tbl_rdata = '0;
+    table_word = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      tbl_rdata = tbl_rdata | (bank_word[bank] & {28{table_select_q[bank]}});
+      table_word = table_word | (bank_word[bank] & {28{table_select_q[bank]}});
     end
+  end
+
+  ccf_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (|table_select_q),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    tbl_rdata <= table_word;
   end
 
 endmodule

@@ -37,6 +37,8 @@ module ccf_correct
   logic [4:0]                  grid_j;
   logic [3:0][31:0]            bank_word;
   logic [3:0]                  table_select_q;
+  logic [31:0]                 table_word;
+  logic                        table_clk;
 
   logic [META_W-1:0]           k1_meta_q;
   logic [7:0]                  k1_ws_q;
@@ -258,15 +260,28 @@ module ccf_correct
   assign word_last = k7_last_q;
 
   // table read data
+  // The word is registered beside the memories, one cycle after the read, because the register block
+  // that takes it lies across the die.
   always_ff @(posedge clk) begin
     table_select_q <= tbl_en;
   end
 
   always_comb begin
-    tbl_rdata = '0;
+    table_word = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      tbl_rdata = tbl_rdata | (bank_word[bank] & {32{table_select_q[bank]}});
+      table_word = table_word | (bank_word[bank] & {32{table_select_q[bank]}});
     end
+  end
+
+  ccf_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (|table_select_q),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    tbl_rdata <= table_word;
   end
 
 endmodule

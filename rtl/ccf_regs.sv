@@ -55,6 +55,7 @@ module ccf_regs
     EXECUTE,
     TABLE_ACCESS,
     TABLE_READ,
+    TABLE_TAKE,
     ACKNOWLEDGE
   } state_t;
 
@@ -205,7 +206,9 @@ module ccf_regs
         end
         TABLE_ACCESS:
           state <= TABLE_READ;
-        TABLE_READ: begin
+        TABLE_READ:
+          state <= TABLE_TAKE;
+        TABLE_TAKE: begin
           state <= ACKNOWLEDGE;
           core_ack <= 1'b1;
         end
@@ -379,7 +382,7 @@ module ccf_regs
   assign table_rdata = cal_q ? {4'd0, tbl_cal_rdata} : tbl_grid_rdata;
 
   // response, held through a core reset
-  assign response_load = rst_n && (((state == EXECUTE) && !grant_q) || (state == TABLE_READ));
+  assign response_load = rst_n && (((state == EXECUTE) && !grant_q) || (state == TABLE_TAKE));
 
   ccf_clock_gate u_response_gate (
     .clk     (clk),
