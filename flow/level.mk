@@ -176,7 +176,8 @@ $(BUILD)/views/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_FF.log
 
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib flow/abstract_lef.py
+	python3 flow/abstract_lef.py $(@D)/$(DESIGN)_bloated.lef $(@D)/$(DESIGN)_shapes.lef M6 $@
 
 $(BUILD)/views/$(DESIGN).gds: $(BUILD)/9_final/$(DESIGN).gds
 	mkdir -p $(@D)

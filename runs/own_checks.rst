@@ -29,5 +29,22 @@ Each check that the project writes was run once on a bad input and failed.
      - the synthesized top with ``stall_east_q`` renamed away
      - ``FAIL  stall_east_q: 0 flop(s)`` and exit 1
 
+   * - scan shift simulation (``tests/scan_shift.py``)
+     - ``--break 0`` on the tile's final netlist, ``--break 24`` on the top;
+       a copy of the tile netlist with one ``SI`` pin tied low by ``sed``
+     - ``FAIL chain 0 on clk: traced 2170 flops (2170 own), no shift of
+       the pattern``; ``FAIL chain 24 on hclk: traced 97 flops``; ``FAIL
+       trace: chain 1 ends nowhere after 4 flops`` and exit 1
+   * - layout targets (``tests/check_targets.py``)
+     - a copy of the top's database with a cell and an M3 wire moved into
+       the keep-out and ``s_axis_tvalid`` on the east edge; ``--aspect
+       1.5``, ``--channel 9.8``, ``--slvt 22``, ``--utilization 70``; an
+       SDC copy with a ``-clock_path`` slew limit; a missing database
+     - ``keep-out ... holds 1 cells``, ``holds 1 signal wire, via or pin
+       shapes``, ``s_axis_.*: 130 of 131``, ``6.61% from 1.5:1``, ``17
+       channels ... at most 9.8``, ``tile SLVT ... 22.47%``, ``tile
+       utilization 53.84% ... of 70%``, ``clock-path slew limit set``,
+       ``database ... exists``, each with exit 1
+
 The bench itself failed with BENCH FAIL on an ``expect.hex`` with one bit
 flipped.
