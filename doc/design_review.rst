@@ -2,7 +2,9 @@ Khiva-CCF design review
 =======================
 
 The plan was reviewed against the requirements before design work, and a
-second reading of the plan added six cases (D1 to D6). Each row gives the
+second reading of the plan added six cases (D1 to D6). Cases L1 to L3 came
+from the layout of both levels and changed the architecture in the same way,
+so they are kept here too. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -207,3 +209,29 @@ Findings
      - Thresholds are copied into an active pair when beat 0 is accepted
        into I0, and the tiles are driven from that pair.
      - ``test=ahb``: threshold write while a frame is stalled.
+   * - L1
+     - The top's global routing overflows in cells over the tiles: the
+       tiles' abstract blocks M1 to M6, M7 runs vertically and M8 and M9
+       carry power, so each horizontal net (broadcast lanes, cluster ports)
+       must pass a channel of 10 um.
+     - serious
+     - The tile's abstract blocks M1 to M5 whole and on M6 only the
+       tile's own shapes, so top nets cross the tiles on M6 between the
+       tile's supply straps.
+     - Top global routing (runs record, Top to GDS).
+   * - L2
+     - The tree builder puts the tiles and memories on its macro tree and
+       delays every register branch by the tiles' insertion delay, up to
+       1.5 ns at SS, and clocks the grid memories 370 ps after their
+       address flops.
+     - serious
+     - The tiles and memories get trees of their own, aligned with the
+       mean of the top's registers.
+     - Top clock tree stage (runs record, Top to GDS).
+   * - L3
+     - A table read crosses the die from a calibration memory to the
+       response register in one cycle and misses by 55 ps after the tree.
+     - moderate
+     - The table word is registered beside the memories, and a table
+       access takes one more core cycle.
+     - ``test=ahb`` (table reads), top timing.

@@ -506,7 +506,12 @@ holds the register block and the AHB-Lite slave. The northeast keep-out of
 blockage and routing obstructions on M1 to M7. Input stream pins are on the
 west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
 and test ports on the south edge. Top signals route on M1 to M7, and M8 and
-M9 carry power only.
+M9 carry power only. The tile's abstract blocks M1 to M5 whole and on M6 only
+the tile's own shapes, so that top nets cross the tiles on M6 between the
+tile's supply straps and on M7. Without this, every horizontal top net must
+pass a 10 um channel, and global routing of the top overflows. The tiles
+stand on a step of 432 nm, a whole number of sites and of M5 tracks, so that
+the tile pins lie on the top's M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +557,41 @@ tile row and beside each memory column, and a buffer at each macro's clock
 pin. Delay stages are then added ahead of each macro's buffer until the
 macro is clocked with the mean of the top's registers at the slow corner,
 where a tile counts its pin arrival plus the insertion delay of its view.
+
+Die outline at 58% tile utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The present tile outline was fixed before scan and the clock tree were in,
+and the routed tile fills 53.8% of its core (6,639 um2 of cells without
+filler). At the specification's 58% the tile core is 11,447 um2, so the tile
+becomes 108.1 x 108.5 um with the same 0.54 um inset, and the top follows
+from the same floorplan rules (10 um channels, 36 um west strip, 20 um south
+strip, east strip of 15% of the width, 1.6:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - present build
+     - at 58% tile utilization
+   * - tile (um)
+     - 111.9 x 112.3
+     - 108.1 x 108.5
+   * - tile pitch across, down (um)
+     - 121.8, 122.3
+     - 117.9, 118.3
+   * - die (um)
+     - 617.4 x 386.1
+     - 598.9 x 374.8 (1.60:1)
+   * - die area (um2)
+     - 238,390
+     - 224,430
+
+The derived die area of 224,430 um2 is the outline goal for ``die_area_um2``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 14f1acc, which registers the table read data
+beside the memories. From then on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.

@@ -1,0 +1,15 @@
+name,figure,value
+ccf_tile,bench_frame_latency_cycles,44
+ccf_tile,bench_input_beats_per_kcycle,1000
+ccf_tile,cell_area_um2,6590.95
+ccf_tile,core_area_um2,12332.3
+ccf_tile,die_area_um2,12573.3
+ccf_tile,excepted_endpoints,0
+ccf_tile,exceptions,4
+ccf_tile,hold_slack_ns,0.006024
+ccf_tile,period_ns,0.941
+ccf_tile,power_mw,1.5575
+ccf_tile,setup_slack_ns,0.013515
+ccf_tile,synth_cells,47897
+ccf_tile,timed_endpoints,17562
+ccf_tile,wire_length_um,275807
