@@ -46,3 +46,4 @@ export MAX_WIRE_LENGTH := 150
 # clock tree and routing
 export HOLD_MARGIN := 5
 export ROUTE_ADJUSTMENT := 0.3
+export ROUTE_ALLOW_CONGESTION := 10

@@ -132,7 +132,8 @@ $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
 	  -log $(@D)/cts.log
 
 # routing, antennas and filler
-ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH) \
+  $(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION)
 $(BUILD)/8_route/inputs.sha: $(BUILD)/7_cts/$(DESIGN).odb $(SDC_FILE) flow/route.tcl flow/load.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 

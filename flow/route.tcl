@@ -4,7 +4,22 @@ set reports $::env(STAGE_DIR)/reports.txt
 # global routing
 set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+# The top keeps a small overflow over its tile rows that the extra iterations do not remove in hours,
+# so it goes on to detailed routing with it, and the router's markers show what is left.
+# Its clock nets also drop the tree's double-spacing rule ahead of routing, since the router otherwise
+# takes the rule off a few nets at a time in rounds of its extra iterations.
+set allow_args {}
+set iterations 50
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
+  set allow_args -allow_congestion
+  set iterations $::env(ROUTE_ALLOW_CONGESTION)
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+global_route {*}$allow_args -congestion_iterations $iterations -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
 # repair on global-route parasitics at both corners
 estimate_parasitics -global_routing
@@ -15,13 +30,13 @@ if {[info exists ::env(MAX_WIRE_LENGTH)]} {
 repair_design {*}$repair_args
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$allow_args
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+global_route -end_incremental {*}$allow_args -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 tee -file $reports { report_worst_slack -max -digits 1 }
 tee -append -file $reports { report_worst_slack -min -digits 1 }

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run that decided something. Runs S1 and P1 were made from
-the RTL, constraints and flow of commit f176d57. Figures are at SS (0.63 V,
-100 C) with the 941 ps clock, 28 ps of setup uncertainty and 5% derate, with
-ideal clocks, since no clock tree is built yet. Hold, overflow and DRC need a
-clock tree and routing and were not run.
+Each row is one run that decided something. Runs S1, P1 and B1 were made from
+the sources of commit f176d57 with ideal clocks. The later runs name their
+commit. Figures are at SS (0.63 V, 100 C) with the 941 ps clock, 28 ps of
+setup uncertainty and 5% derate, and hold at FF with 8 ps. A figure from the
+flow's own reports uses its estimated or extracted parasitics; a figure from
+``signoff run`` uses sign-off's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,38 @@ clock tree and routing and were not run.
      -
      -
      - `Testbench and mutants <b1_bench.rst>`_
+   * - R1
+     - ``ccf_tile``
+     - GDS and views (d24c2e5)
+     - +13.5 extracted
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 router markers
+     - 6,639 cells, 54% of 12,332 core
+     - `Tile to GDS <r1_tile_layout.rst>`_
+   * - F1
+     - ``ccf_tile``
+     - ``signoff run``, every check (d24c2e5, RTL 14f1acc)
+     - +13.5
+     - 0
+     - +6.0
+     - 0
+     - 0 beyond a stock block's
+     - 6,591 cells, die 12,573
+     - SIGNOFF PASS, figures in ``runs/signoff.csv``
+   * - T1
+     - ``ccf_top``
+     - clock tree and repair, six attempts (d24c2e5)
+     - -432.6 flow mode, -151.4 on a tile's ``stall``
+     - see record
+     - +2.1 at FF
+     - not run
+     - not run
+     - 161,801 with macros, 69%
+     - `Top to GDS <t1_top_layout.rst>`_
 
-The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` are made by
-``make pictures`` (``flow/layout_boxes.py`` and ``flow/layout_image.py``) from
-the placed databases of run P1.
+The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
+databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
+routed tile of run R1.

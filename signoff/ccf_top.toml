@@ -26,10 +26,10 @@ lib = { slow = "build/ccf_tile/views/ccf_tile_SS.lib", typical = "build/ccf_tile
 
 # scan flops and chains are inserted after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin before placement and stitches the chains by location after it"
+reason = "the flow swaps every flop for its scan twin before placement and stitches the chains by location after it, so each tile's scan input comes from the top's own share of its chain, which the tile reads only while scan_en is high"
 
 # ports that carry nothing in this design
 [[allow]]
