@@ -20,7 +20,8 @@ SIGNOFF_JOBS ?= 8
 signoff: signoff-ccf_tile signoff-ccf_top own-checks
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
-OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets
+OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
+  check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -41,3 +42,21 @@ signoff-ccf_tile: ccf_tile-gds ccf_tile-views
 
 signoff-ccf_top: ccf_top-gds signoff-ccf_tile
 	signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS)
+
+# flat timing across the hierarchy and clock skew over the top and the tiles, one corner and mode a run
+FLAT_INPUTS := TOP_NETLIST=build/ccf_top/9_final/ccf_top.v TILE_NETLIST=build/ccf_tile/9_final/ccf_tile.v \
+  TOP_SPEF=build/ccf_top/9_final/ccf_top.spef TILE_SPEF=build/ccf_tile/9_final/ccf_tile.spef
+
+define flat_check
+check-flat-$(1)-$(2): ccf_top-final
+	env $$(FLAT_INPUTS) CORNER=$(1) SIGNOFF_MODE=$(2) REPORT_DIR=build/ccf_top/flat/$(1)_$(2) \
+	  sta -no_splash -exit tests/flat_timing.tcl
+endef
+$(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_check,$(corner),$(mode)))))
+
+define skew_check
+check-skew-$(1): ccf_top-final
+	env $$(FLAT_INPUTS) CORNER=$(1) SIGNOFF_MODE=func REPORT_DIR=build/ccf_top/skew/$(1) \
+	  sta -no_splash -exit tests/clock_skew.tcl
+endef
+$(foreach corner,slow fast,$(eval $(call skew_check,$(corner))))

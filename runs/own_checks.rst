@@ -46,5 +46,16 @@ Each check that the project writes was run once on a bad input and failed.
        utilization 53.84% ... of 70%``, ``clock-path slew limit set``,
        ``database ... exists``, each with exit 1
 
+   * - flat timing (``tests/flat_timing.tcl``)
+     - the top's SPEF read as the tile's (``-path {g_tile[0].u_tile}``); the
+       kit's sequential Liberty in shift mode, whose clock gates pass no
+       rising edge with ``SE`` held at 1
+     - ``spef -path {g_tile[0].u_tile} leaves 285970 messages``; ``56597
+       registers on the rise of clk see no rise edge``, each with exit 1
+   * - clock skew (``tests/clock_skew.tcl``)
+     - the placed top's netlist, before the clock tree
+     - ``clk latency spreads 767.9 ps over the design, above 100.0 ps`` and
+       exit 1
+
 The bench itself failed with BENCH FAIL on an ``expect.hex`` with one bit
 flipped.
