@@ -90,7 +90,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0
      - 0 beyond a stock block's
      - 6,591 cells, die 12,573
-     - SIGNOFF PASS, figures in ``runs/signoff.csv``
+     - `Sign-off runs <f_signoff.rst>`_
    * - T1
      - ``ccf_top``
      - clock tree and repair, six attempts (d24c2e5)
@@ -101,6 +101,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 161,801 with macros, 69%
      - `Top to GDS <t1_top_layout.rst>`_
+   * - F2
+     - ``ccf_top``
+     - ``signoff run`` on the clock-tree database (d24c2e5)
+     - not extracted
+     -
+     - not extracted
+     - 15,141 at global route
+     - not run
+     - 8,309 cells, 238,246 die
+     - `Sign-off runs <f_signoff.rst>`_
 
 The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed

@@ -1,0 +1,63 @@
+Sign-off runs
+=============
+
+F1: the tile
+------------
+
+``signoff run signoff/ccf_tile.toml --record -j 4`` on the routed tile of
+commit d24c2e5 (RTL of commit 14f1acc) ended with ``SIGNOFF PASS ccf_tile: 26
+passed``. Its figures are in ``runs/signoff.csv``; the main ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func at SS, TT, FF (ps)
+     - +13.5, +197.0, +274.5
+   * - hold slack, func at FF, TT, SS (ps)
+     - +6.0, +12.8, +24.4
+   * - setup slack, shift at SS (ps)
+     - +5,496.3
+   * - clock latency at SS, skew, port skew (ps)
+     - 247.1, 40.8, 15.8
+   * - clock-pin slew (ps)
+     - 24.7
+   * - power in the workload (mW)
+     - 1.56, of which clock 0.84 and leakage 0.22
+   * - static IR drop
+     - 0.40% (2.8 mV)
+   * - router markers, DRC beyond a stock block's
+     - 0, 0 (36 of 144 windows)
+   * - mutants (all, control)
+     - 93.3%, 95.0%
+   * - coverage (lines, branches)
+     - 100%, 100%
+
+Two earlier runs of the tile failed: one on the GDS that lacked the router's
+patches (``lvs`` item ``gds/wires``, 59,425 shapes, and ``drc``), and one in
+``gatesim``, where the design's assertions fired in the first cycle of a run
+from a random state (``ccf_regs.sv:408: Assertion failed ... table_one_hot``).
+The testbench now holds the assertions off until both resets have reached
+every register. A third failed only in ``record``, which had no row yet.
+
+F2: the top on its clock-tree database
+--------------------------------------
+
+The top is not routed, so ``signoff run`` was run on its clock-tree
+database of commit d24c2e5 through a copy of ``signoff/ccf_top.toml`` with
+``files.odb`` set to ``build/ccf_top/7_cts/ccf_top.odb`` and no GDS. It ended
+with ``SIGNOFF FAIL``: 12 checks passed (lock, design, bench, coverage,
+gatesim, size, structure, crossings, placement, macros, levels, goals), and
+the checks that need extraction, routing or a GDS failed with "extraction
+found no routed net" or "no files.gds". Three failures are not about
+routing:
+
+- ``equiv``: the 24 tile scan inputs that the chains rewire differed. With
+  them held at 0 together with ``scan_en``, ``--only equiv`` passed.
+- ``rtl``: ``hreadyout``, ``hresp`` and 69 registers of ``u_ahb_slave``
+  differ from the RTL and its 32 ``bus_wdata`` registers are unmatched. The
+  cause is not found.
+- ``mutants``: 25 of 30, against a bar of 26.
+
+Each stands in ``signoff/pending``.
