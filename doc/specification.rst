@@ -507,11 +507,15 @@ blockage and routing obstructions on M1 to M7. Input stream pins are on the
 west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
 and test ports on the south edge. Top signals route on M1 to M7, and M8 and
 M9 carry power only. The tile's abstract blocks M1 to M5 whole and on M6 only
-the tile's own shapes, so that top nets cross the tiles on M6 between the
+the tile's own signal wiring, so that top nets cross the tiles on M6 between the
 tile's supply straps and on M7. Without this, every horizontal top net must
-pass a 10 um channel, and global routing of the top overflows. The tiles
-stand on a step of 432 nm, a whole number of sites and of M5 tracks, so that
-the tile pins lie on the top's M5 tracks.
+pass a 10 um channel, and global routing of the top overflows. The supply
+straps are pin shapes only and not obstructions, because global routing takes
+away the M7 capacity above every M6 obstruction of a macro and would close M7
+over each strap row. The tiles stand on a step of 432 nm, a whole number of
+sites and of M5 tracks, so that the tile pins lie on the top's M5 tracks. The
+memories stand on a step of 2.16 um, a whole number of rows and of M4 tracks,
+for the same reason.
 
 .. list-table::
    :header-rows: 1

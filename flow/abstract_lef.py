@@ -21,10 +21,60 @@ def obstruction_layers(text):
     return layers
 
 
+def supply_bands(text, layer_name):
+    """Supply pin rectangles on the layer, with the gap inside each VSS and VDD pair closed."""
+    rects = []
+    for match in re.finditer(r"  PIN (\S+)\n(.*?)\n  END \1\n", text, re.S):
+        if not re.search(r"USE (POWER|GROUND) ;", match.group(2)):
+            continue
+        layer = None
+        for line in match.group(2).splitlines():
+            found = re.match(r"\s*LAYER (\S+) ;", line)
+            if found:
+                layer = found.group(1)
+            elif "RECT" in line and layer == layer_name:
+                rects.append(tuple(float(value) for value in line.split()[1:5]))
+    bands = []
+    for rect in sorted(rects, key=lambda rect: (rect[0], rect[2], rect[1])):
+        last = bands[-1] if bands else None
+        if last and last[0] == rect[0] and last[2] == rect[2] and rect[1] - last[3] < 0.1:
+            bands[-1] = (last[0], last[1], last[2], max(last[3], rect[3]))
+        else:
+            bands.append(rect)
+    return bands
+
+
+def subtract(rect, cut):
+    x0, y0, x1, y1 = rect
+    cx0, cy0, cx1, cy1 = cut
+    if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+        return [rect]
+    pieces = []
+    if y0 < cy0:
+        pieces.append((x0, y0, x1, cy0))
+    if cy1 < y1:
+        pieces.append((x0, cy1, x1, y1))
+    if x0 < cx0:
+        pieces.append((x0, max(y0, cy0), cx0, min(y1, cy1)))
+    if cx1 < x1:
+        pieces.append((cx1, max(y0, cy0), x1, min(y1, cy1)))
+    return pieces
+
+
 bloated = open(bloated_path).read()
 shapes = obstruction_layers(open(shapes_path).read())
 if open_layer not in shapes:
     raise SystemExit(f"abstract_lef: the shapes abstract has no {open_layer} obstruction")
+
+# The supply straps stay as pin shapes only. Global routing takes the capacity of the layer above
+# every macro obstruction, so straps left in the obstruction close M7 over each strap row.
+bands = supply_bands(bloated, open_layer)
+if not bands:
+    raise SystemExit(f"abstract_lef: the bloated abstract has no {open_layer} supply pin")
+pieces = [tuple(float(value) for value in line.split()[1:5]) for line in shapes[open_layer]]
+for band in bands:
+    pieces = [piece for rect in pieces for piece in subtract(rect, band)]
+shapes[open_layer] = ["     RECT  %.3f %.3f %.3f %.3f ;" % piece for piece in pieces]
 
 start = bloated.index("  OBS\n")
 end = bloated.index("  END\n", start)

@@ -14,6 +14,7 @@ export BLOCK_LIBS_FAST := build/ccf_tile/views/ccf_tile_FF.lib
 export BLOCK_GDS := build/ccf_tile/views/ccf_tile.gds
 export SYNTH_VT := LVT SLVT
 export SYNTH_ABC_PERIOD := 941
+export SYNTH_KEEP_ENCODING := ccf_ahb_slave*/w:state
 
 # floorplan
 # The tile array sets the height, the strips set the width, and the die keeps 1.6:1.
@@ -47,3 +48,4 @@ export MAX_WIRE_LENGTH := 150
 export HOLD_MARGIN := 5
 export ROUTE_ADJUSTMENT := 0.3
 export ROUTE_ALLOW_CONGESTION := 10
+export ROUTE_SCRIPT := flow/route_top.tcl

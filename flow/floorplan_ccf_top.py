@@ -102,17 +102,22 @@ for row in list(block.getRows()):
     odb.dbRow_destroy(row)
     odb.dbRow_create(block, name, site, x, y, orient, "HORIZONTAL", sites, spacing)
 
+# Memory pins lie on M4 at a whole number of M4 pitches from the macro's origin, so each memory stands on
+# a row boundary that is also an M4 track (2.16 um), and its pins lie on the top's tracks.
+RAM_STEP = 8 * ROW_HEIGHT
+
 # calibration memories
 # A column at the east side of the west strip, pins on their west edge facing the input and calibration logic.
 # The column is centred on the array, beside the tile rows that the broadcast reaches first.
 ram_width = um(calibration[0].getMaster().getWidth())
 ram_height = um(calibration[0].getMaster().getHeight())
 gap = 4.0
-column_height = 8 * ram_height + 7 * gap
+ram_pitch = math.ceil((ram_height + gap) / RAM_STEP) * RAM_STEP
+column_height = 7 * ram_pitch + ram_height
 ram_x = math.floor((array_x - channel - ram_width) / SITE_WIDTH) * SITE_WIDTH
-first_y = array_y + (array_height - column_height) / 2
+first_y = math.floor((array_y + (array_height - column_height) / 2) / RAM_STEP) * RAM_STEP
 for index, ram in enumerate(calibration):
-    y = math.floor((first_y + index * (ram_height + gap)) / ROW_HEIGHT) * ROW_HEIGHT
+    y = first_y + index * ram_pitch
     place(ram, ram_x, y, os.environ["FLOOR_CAL_ORIENT"])
 
 # grid memories
@@ -120,9 +125,10 @@ for index, ram in enumerate(calibration):
 ram_width = um(grid[0].getMaster().getWidth())
 ram_height = um(grid[0].getMaster().getHeight())
 ram_x = math.floor((width - margin - ram_width) / SITE_WIDTH) * SITE_WIDTH
-top_y = um(keepout[1]) - gap
+top_y = math.floor((um(keepout[1]) - gap - ram_height) / RAM_STEP) * RAM_STEP
+ram_pitch = math.ceil((ram_height + gap) / RAM_STEP) * RAM_STEP
 for index, ram in enumerate(grid):
-    y = math.floor((top_y - (index + 1) * ram_height - index * gap) / ROW_HEIGHT) * ROW_HEIGHT
+    y = top_y - index * ram_pitch
     place(ram, ram_x, y, os.environ["FLOOR_GRID_ORIENT"])
 grid_bottom = min(um(ram.getBBox().yMin()) for ram in grid)
 

@@ -17,6 +17,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# A state register without a reset of its own keeps its encoding, since recoded it has no start state that
+# pairs it with the RTL's.
+if {[info exists ::env(SYNTH_KEEP_ENCODING)]} {
+  setattr -set fsm_encoding {"none"} {*}$::env(SYNTH_KEEP_ENCODING)
+}
+
 # generic synthesis, every module kept
 synth -run :fine -top $design -booth
 synth -run fine: -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
