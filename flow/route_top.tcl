@@ -16,18 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
 set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_ALLOW_CONGESTION)]
 global_route {*}$congestion_args -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
-# timing repair on global-route parasitics
-# Slew and wire length were repaired at placement, and a second repair_design here ran for over 45 minutes.
-# Setup repair holds scan_en low, since its paths into the clock gates and the hclk flops exist in neither
-# sign-off mode. Hold repair leaves it free, so that shift paths are mended too.
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+# Timing is repaired after detailed routing, on extracted parasitics (flow/eco_top.tcl). Repair here on
+# global-route parasitics reroutes each changed net at once, and ran for over 30 minutes without a pass.
 estimate_parasitics -global_routing
 tee -file $reports { report_worst_slack -max -digits 1 }
 tee -append -file $reports { report_worst_slack -min -digits 1 }
