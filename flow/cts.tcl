@@ -39,9 +39,26 @@ proc clock_buffer {name master input x y} {
   return $inst
 }
 
-# a delay stage ahead of a buffer's input, placed beside it
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# a delay stage ahead of a buffer's or a clock gate's input, placed beside it
 proc delay_stage {buffer index} {
-  set input [$buffer findITerm A]
+  set input [clock_input $buffer]
   set net [$input getNet]
   lassign [$buffer getLocation] x y
   set stage [clock_buffer [$buffer getName]_delay$index BUFx4_ASAP7_75t_L $net $x $y]
@@ -96,7 +113,9 @@ if {[llength $tiles] || [llength $memories]} {
   }
 
   # repeaters on the long macro clock nets
-  repair_clock_nets -max_wire_length 100
+  # The register nets already have theirs from the tree builder, at its own length. A second pass at 100 um
+  # put 84 repeaters on register nets after the tree was balanced.
+  repair_clock_nets
 }
 
 # constraints again, with port budgets from the built tree
@@ -107,27 +126,249 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# clock arrival midway between early and late at the slow corner, as the registers' mean counts it
+proc slow_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+# output arrivals of the clock buffers and gates, taken once a round since edits leave them stale
+proc tree_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set inst [net_driver $net]] eq ""} {
+      continue
+    }
+    set name [$inst getName]/[[[clock_output $inst] getMTerm] getName]
+    if {![catch {get_pins $name} pin] && [llength $pin] && [set arrival [slow_arrival $pin]] ne ""} {
+      dict set arrivals $inst $arrival
+    }
+  }
+  set ::tree_arrivals $arrivals
+}
+
+proc output_arrival {inst} {
+  if {![dict exists $::tree_arrivals $inst]} {
+    return ""
+  }
+  return [dict get $::tree_arrivals $inst]
+}
+
+# the top's registers by leaf driver, with their slow latencies
+proc register_leaves {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [dict exists $corners slow]} {
+      dict lappend leaves $driver [list $iterm [sta::time_sta_ui [dict get $corners slow]]]
+    }
+  }
+  return $leaves
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc percentile {values share} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {min([llength $values] - 1, int([llength $values] * $share))}]]
+}
+
+# the ancestor of inst within reach that gains the most up to limit, never above a clock gate
+proc earlier_source {inst point limit reach} {
+  set here [output_arrival $inst]
+  lassign $point x y
+  set best ""
+  set best_gain 0.0
+  while {$here ne "" && ![string match ICG* [[$inst getMaster] getName]]} {
+    set inst [net_driver [[clock_input $inst] getNet]]
+    if {$inst eq "" || [set arrival [output_arrival $inst]] eq ""} {
+      break
+    }
+    set gain [expr {$here - $arrival}]
+    if {$gain > $limit} {
+      break
+    }
+    lassign [[clock_output $inst] getAvgXY] found source_x source_y
+    if {abs($source_x - $x) + abs($source_y - $y) <= $reach && $gain > $best_gain} {
+      set best $inst
+      set best_gain $gain
+    }
+  }
+  return [list $best $best_gain]
+}
+
+# a BUFx4 of its own for some of a net's registers, at their centroid
+proc register_stage {driver registers index} {
+  set points [lmap iterm $registers {lrange [$iterm getAvgXY] 1 2}]
+  set x [expr {round([mean [lmap point $points {lindex $point 0}]])}]
+  set y [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+  set stage [clock_buffer [$driver getName]_split$index BUFx4_ASAP7_75t_L [[clock_output $driver] getNet] $x $y]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect [[$stage findITerm Y] getNet]
+  }
+  return $stage
+}
+
+# register branches balanced at the slow corner
+# The tree builder balances the clock gates' subtrees against the ungated tree by whole delay buffers ahead
+# of each gate, and the gates' own subtrees are uneven, so registers ended 210 ps apart. Late branches give
+# up delay buffers or take the clock from an earlier buffer nearby, early leaf buffers and early registers
+# get BUFx4 stages, until every register is within 25 ps of a target at the 90th percentile of the leaves.
+# The tile keeps the tree builder's tree.
+if {[llength $tiles]} {
+  set step 24.0
+  set leaves [register_leaves]
+  set leaf_means [dict map {leaf entries} $leaves {mean [lmap entry $entries {lindex $entry 1}]}]
+  set target [percentile [dict values $leaf_means] 0.9]
+
+  # late branches
+  set heads [list [$block findInst clkbuf_regs_0_clk]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend heads $inst
+    }
+  }
+  set branches {}
+  dict for {leaf entries} $leaves {
+    set inst $leaf
+    while {$inst ne "" && $inst ni $heads} {
+      set inst [net_driver [[clock_input $inst] getNet]]
+    }
+    if {$inst ne ""} {
+      dict lappend branches $inst {*}[lmap entry $entries {lindex $entry 1}]
+    }
+  }
+  set moved 0
+  tree_arrivals
+  dict for {head latencies} $branches {
+    set excess [expr {[percentile $latencies 0.99] - $target}]
+    set input [clock_input $head]
+    while {$excess > $step / 2} {
+      set net [$input getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match *delaybuf* [$driver getName]]} {
+        break
+      }
+      $input disconnect
+      $input connect [[clock_input $driver] getNet]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      set excess [expr {$excess - $step}]
+      incr moved
+    }
+    set parent [net_driver [$input getNet]]
+    if {$excess > $step / 2 && $parent ne ""} {
+      set point [lrange [$input getAvgXY] 1 2]
+      lassign [earlier_source $parent $point [expr {$excess + 6.0}] [expr {40 * $dbu}]] source gain
+      if {$source ne ""} {
+        $input disconnect
+        $input connect [[clock_output $source] getNet]
+        incr moved
+      }
+    }
+  }
+  puts [format "cts: register target %.1f ps, %d late branches moved earlier" $target $moved]
+  detailed_placement
+  estimate_parasitics -placement
+
+  # early leaf buffers
+  # A stage first takes a step of 24 ps, and later rounds add one where a leaf is still early. A driver of
+  # other clock cells too gets a stage of its own for its registers.
+  set stages 0
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    dict for {leaf entries} [register_leaves] {
+      set early [expr {$target - [mean [lmap entry $entries {lindex $entry 1}]]}]
+      if {$early <= $step / 2} {
+        continue
+      }
+      set count [expr {$round == 0 ? int($early / $step + 0.5) : 1}]
+      set registers [lmap entry $entries {lindex $entry 0}]
+      foreach iterm [[[clock_output $leaf] getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] || $iterm in $registers || ![regexp {^(BUF|ICG)} $master]} {
+          continue
+        }
+        if {[[clock_output [$iterm getInst]] getNet] ne "NULL"} {
+          set leaf [register_stage $leaf $registers [incr stages]]
+          incr count -1
+          incr added
+          break
+        }
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        delay_stage $leaf [incr stages]
+        incr added
+      }
+    }
+    puts "cts: register round $round, $added stages added"
+    if {!$added} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # single registers still off the target
+  for {set round 0} {$round < 2} {incr round} {
+    set fixed 0
+    set leaves [register_leaves]
+    tree_arrivals
+    dict for {leaf entries} $leaves {
+      foreach entry $entries {
+        lassign $entry iterm latency
+        set off [expr {$latency - $target}]
+        if {$off < -25.0} {
+          set stage [register_stage $leaf [list $iterm] [incr stages]]
+          for {set index 1} {$index < int(-$off / $step + 0.5)} {incr index} {
+            delay_stage $stage [incr stages]
+          }
+          incr fixed
+        } elseif {$off > 25.0} {
+          set point [lrange [$iterm getAvgXY] 1 2]
+          lassign [earlier_source $leaf $point [expr {$off + 6.0}] [expr {80 * $dbu}]] source gain
+          if {$source ne ""} {
+            $iterm disconnect
+            $iterm connect [[clock_output $source] getNet]
+            incr fixed
+          }
+        }
+      }
+    }
+    puts "cts: register round [expr {$round + 4}], $fixed single registers moved"
+    if {!$fixed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # macro trees aligned with the registers: delay stages ahead of each macro's buffer until the macro, at its
 # clock pin's arrival plus its own insertion delay, is clocked with the mean of the top's registers at the
 # slow corner
-proc latest_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set latest 0.0
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
-  }
-  $paths finish
-  return [sta::time_sta_ui $latest]
-}
-
 if {[llength $macro_buffers]} {
   set tile_insertion 0.0
   if {[llength $tiles]} {
+    # midway between the view's shortest and longest clock tree paths, so that the tile's registers centre
+    # on the top's mean
     set library [open [lindex $::env(BLOCK_LIBS_SLOW) 0]]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $library] -> tile_insertion
+    set text [read $library]
     close $library
+    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> earliest
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latest
+    set tile_insertion [expr {($earliest + $latest) / 2}]
   }
   # A stage first takes a step of 24 ps, about a BUFx4's delay at the slow corner, and later rounds add one
   # stage where a macro is still early.
@@ -139,7 +380,7 @@ if {[llength $macro_buffers]} {
     foreach item $macro_buffers {
       lassign $item inst buffer
       set insertion [expr {[[$inst getMaster] getName] eq "ccf_tile" ? $tile_insertion : 0.0}]
-      set early [expr {$mean - $insertion - [latest_arrival [get_pins [$inst getName]/clk]]}]
+      set early [expr {$mean - $insertion - [slow_arrival [get_pins [$inst getName]/clk]]}]
       set early_most [expr {max($early_most, $early)}]
       set count [expr {$round == 0 ? int($early / 24.0) - 1 : ($early > 12.0)}]
       for {set index 0} {$index < $count} {incr index} {

@@ -1,5 +1,6 @@
 import math
 import os
+import re
 
 import odb
 
@@ -23,8 +24,10 @@ def dbu(value):
 
 
 def instances(master):
+    # by index, not by name, so that tile 10 follows tile 9
     found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master]
-    return sorted(found, key=lambda inst: inst.getName())
+    return sorted(found, key=lambda inst: [int(part) if part.isdigit() else part
+                                           for part in re.split(r"(\d+)", inst.getName())])
 
 
 def place(inst, x, y, orient):

@@ -14,7 +14,10 @@ foreach net [[ord::get_db_block] getNets] {
 # The extra iterations leave an overflow over the tile rows that does not clear in hours, so the top goes
 # on to detailed routing with it, and the router's markers show what is left.
 set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_ALLOW_CONGESTION)]
-global_route {*}$congestion_args -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+# Resistance-aware routing keeps the long nets off M2 and M3, which have three to four times the
+# resistance of M6 and M7.
+global_route {*}$congestion_args -resistance_aware -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
+  -verbose
 
 # Timing is repaired after detailed routing, on extracted parasitics (flow/eco_top.tcl). Repair here on
 # global-route parasitics reroutes each changed net at once, and ran for over 30 minutes without a pass.
