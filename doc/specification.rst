@@ -549,8 +549,9 @@ Clock trees
 
 Each level's tree is built on M4 to M6 (tile) or M4 to M7 (top) with LVT
 buffers, and every clock-gate output gets its own subtree. The tile's tree
-has an insertion delay of about 290 ps at the slow corner, which its Liberty
-views carry as the clock tree path of ``clk``.
+reaches its registers 206 to 258 ps after the clock pin at the slow corner,
+which its Liberty views carry as the shortest and longest clock tree paths of
+``clk``.
 
 At the top the tree builder would put the tiles and memories on its macro
 tree, delay every register branch by the tiles' insertion delay and clock
@@ -558,9 +559,18 @@ the memories far from the flops that feed them. The clock pins of the tiles
 and memories are therefore taken off before the tree is built, and they get
 trees of their own: a root buffer beside the clock pin, a buffer under each
 tile row and beside each memory column, and a buffer at each macro's clock
-pin. Delay stages are then added ahead of each macro's buffer until the
-macro is clocked with the mean of the top's registers at the slow corner,
-where a tile counts its pin arrival plus the insertion delay of its view.
+pin.
+
+The tree builder balances the clock gates' subtrees against the ungated
+tree only by whole delay buffers ahead of each gate, and the subtrees of the
+large gates are uneven, so the top's registers were clocked over a spread of
+211 ps. After the tree is built, late branches give up delay buffers or take
+their clock from an earlier buffer nearby, and early leaf buffers and single
+early registers get BUFx4 stages, until every register lies within 25 ps of a
+target at the 90th percentile of the leaves. Delay stages are then added
+ahead of each macro's buffer until the macro is clocked with the mean of the
+top's registers at the slow corner, where a tile counts its pin arrival plus
+the midway between the shortest and longest clock tree paths of its view.
 
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

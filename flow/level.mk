@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global place cts route eco final gds views handoff check early ci
+.PHONY: FORCE synth floorplan pdn global place cts route final gds views handoff check early ci
 FORCE:
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -74,7 +74,6 @@ global: $(BUILD)/4_global/$(DESIGN).odb
 place: $(BUILD)/5_place/$(DESIGN).odb
 cts: $(BUILD)/7_cts/$(DESIGN).odb
 route: $(BUILD)/8_route/$(DESIGN).odb
-eco: $(ROUTED)/$(DESIGN).odb
 final: $(BUILD)/9_final/$(DESIGN).spef
 gds: $(BUILD)/9_final/$(DESIGN).gds
 views: $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_TT.lib $(BUILD)/views/$(DESIGN)_FF.lib \
@@ -143,21 +142,12 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/7_cts/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) $(ROUTE_SCRIPT) -log $(@D)/route.log
 
-# timing repair on the routed database, where a level has an ECO script
-ROUTED := $(BUILD)/$(if $(ECO_SCRIPT),8_eco,8_route)
-$(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/load.tcl FORCE
-	$(call stamp,$(ROUTE_SETTINGS))
-
-$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
-	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
-
 # extraction, netlist and DEF
-$(BUILD)/9_final/inputs.sha: $(ROUTED)/$(DESIGN).odb $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
+$(BUILD)/9_final/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/9_final/$(DESIGN).spef: $(BUILD)/9_final/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED)/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/final.log
 
 # layout stream: the DEF with the kit's cells, and at the top the tiles' own streams
@@ -175,17 +165,17 @@ $(BUILD)/9_final/$(DESIGN).gds: $(BUILD)/9_final/klayout.lyt $(BLOCK_GDS)
 VIEW_INPUTS := $(BUILD)/9_final/$(DESIGN).spef flow/views.tcl flow/load.tcl $(SDC_FILE)
 $(BUILD)/views/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED)/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_SS.log
 
 $(BUILD)/views/$(DESIGN)_TT.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED)/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=typical CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=typical CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_TT.log
 
 $(BUILD)/views/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED)/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_FF.log
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib flow/abstract_lef.py

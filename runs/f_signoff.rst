@@ -61,3 +61,12 @@ routing:
 - ``mutants``: 25 of 30, against a bar of 26.
 
 Each stands in ``signoff/pending``.
+
+F3: the tile on its GDS streamed again
+--------------------------------------
+
+The tile's GDS was streamed again from the same DEF when the top's flow ran,
+and the stream carries its own date, so the file no longer matched the one
+that run F1 passed. ``signoff run signoff/ccf_tile.toml --record -j 4`` on
+commit bded757 (same netlist and database as F1) ended with ``SIGNOFF PASS
+ccf_tile: 26 passed``, with the same figures as F1.
