@@ -111,8 +111,49 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 8,309 cells, 238,246 die
      - `Sign-off runs <f_signoff.rst>`_
+   * - T2
+     - ``ccf_top``
+     - detailed routing, stopped in its 32nd pass (45e27d7)
+     - -678.7 at global route
+     - -780.2 ns flow mode
+     - -254.8
+     - 6,299 at global route
+     - 4 router markers when stopped
+     - 161,104 with macros, 68% (placement)
+     - `Top through detailed routing <t2_top_route.rst>`_
+   * - V2
+     - ``ccf_top``
+     - GDS (bded757)
+     - -200.9 at global route
+     - -332.9 ns flow mode
+     - -106.4
+     - 4,304 at global route
+     - 6 router markers
+     - 161,591 with macros, 68%
+     - `Top through detailed routing <t2_top_route.rst>`_
+   * - F3
+     - ``ccf_tile``
+     - ``signoff run`` on the GDS streamed again (bded757)
+     - +13.5
+     - 0
+     - +6.0
+     - 0
+     - 0 beyond a stock block's
+     - 6,591 cells, die 12,573
+     - `Sign-off runs <f_signoff.rst>`_
+   * - F4
+     - ``ccf_top``
+     - ``signoff run`` on the routed top of run V2 (bded757)
+     - -83.0
+     - -2.33 ns (81 endpoints)
+     - -165.8 at FF
+     - 
+     - 6 router markers; 1,088 in 4 rules on 484 of 2,418 windows
+     - 8,099 own cells, die 238,250
+     - `Sign-off runs <f_signoff.rst>`_
 
-The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
+routed top of run V2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run R1.

@@ -70,3 +70,40 @@ and the stream carries its own date, so the file no longer matched the one
 that run F1 passed. ``signoff run signoff/ccf_tile.toml --record -j 4`` on
 commit bded757 (same netlist and database as F1) ended with ``SIGNOFF PASS
 ccf_tile: 26 passed``, with the same figures as F1.
+
+F4: the routed top
+------------------
+
+``signoff run signoff/ccf_top.toml --record -j 10`` on the routed top of run
+V2 (commit bded757, with the tile of run F3) took 54 minutes and
+ended with ``SIGNOFF FAIL ccf_top (not signed off): 13 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, gatesim, size, equiv, structure, crossings, placement, macros, levels, goals
+     - pass
+   * - rtl, grid, power, parasitics, corners, sdc, constrained, exceptions, record
+     - every item passed; each failed on its stale row in ``signoff/pending``
+   * - slack
+     - setup -83.0 ps in func at SS (``u_collect/g_column[3].ready_q[0]`` to its first gate's enable, 81 of 12,078 endpoints), hold -165.8 ps at FF in both modes (426 endpoints, mostly scan inputs in calibration lane 2)
+   * - clocks
+     - port skew 172 ps against 47 ps, clock-pin slew up to 201.6 ps at TT against 60 ps (244 pins)
+   * - electrical
+     - slew over 320 ps on 380 pins at SS, capacitance over 92.2 fF on 4 pins
+   * - ir
+     - 8.64% on VDD and 9.86% on VSS against 2%, at the calibration memories
+   * - routing, lvs
+     - 6 router markers on M7 between signal nets and the supply's via stacks over the tiles, one short of VDD to three nets
+   * - mutants
+     - 25 of 30 against 26 (18 of 20 control), the five survivors argued equivalent
+   * - drc
+     - on 484 of 2,418 windows, 772 markers of M6.W.2 (M6 wider than 640 nm), 160 of M7.W.2, 152 of V7.M7.EN.1 and 4 of M7.AUX.3, where the supply's stacked vias land
+
+The rows of run F2 for rtl, grid, power, parasitics, corners, sdc,
+constrained, exceptions and record were removed after the run, and the
+run's figures were written to ``runs/signoff.csv``. The top's power in the
+workload is 82.3 mW with the twelve tiles. No timing repair ran after the clock tree, so the slack, clock and
+electrical figures are those of the tree and the route alone.

@@ -15,47 +15,46 @@ The design is described in `doc/specification.rst`, its ports and registers in
 `doc/design_review.rst`. The RTL is frozen at commit 14f1acc (specification,
 section RTL freeze).
 
-![Top level after its clock tree](runs/ccf_top_cts.png)
+![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the top after its clock tree and repair (run T1, drawn by
-`flow/layout_boxes.py` and `flow/layout_image.py`): twelve tiles in three rows
-of four, the calibration SRAMs in the west strip, the grid SRAMs in the east
-strip and the empty keep-out in the northeast corner. `make pictures` draws
-both levels from their routed databases.
+The picture shows the routed top (run V2, drawn with the commands of
+`make pictures`, `flow/layout_boxes.py` and `flow/layout_image.py`): twelve tiles in three
+rows of four in index order, the calibration SRAMs in the west strip, the
+grid SRAMs in the east strip and the empty keep-out in the northeast corner.
 
 ## Status
 
 The design is not signed off. The tile passes every sign-off check
-(SIGNOFF PASS, run F1): setup +13.5 ps at SS and hold +6.0 ps at FF with
-extracted parasitics in both modes, DRC, LVS by trace, IR drop 0.40%, the
-bench on its final netlist, coverage and mutants. The top has been taken
-through scan, its clock trees and repair (run T1), and `signoff run` on that
-database (run F2) passes 12 checks and fails those that need routing. Its
-global routing leaves an overflow of 15,141 edges, and detailed routing had
-not finished when this was written. Setup at the top misses by up to 151 ps
-after its tree (a tile's `stall` input, the calibration multipliers), and
-the spread of clock latency over the top and the tiles is 333 ps against
-100 ps, because the top's own tree is not balanced across its gated
-branches. Every miss stands in `signoff/pending` with its figure.
+(SIGNOFF PASS, runs F1 and F3): setup +13.5 ps at SS and hold +6.0 ps at FF
+with extracted parasitics in both modes, DRC, LVS by trace, IR drop 0.40%,
+the bench on its final netlist, coverage and mutants. The top has been taken
+through detailed routing (run V2), and a full `signoff run` of it (run F4)
+passes the checks of function, equivalence, crossings, constraints and
+corners. It misses on setup by 83 ps and on hold by 166 ps, since the routed
+top has had no timing repair since its clock tree, on static IR drop (8.6%
+against 2%) at the calibration memories, on clock slew and port skew, on
+1,088 DRC markers of metal width and via enclosure where the supply's
+stacked vias land, and on six router markers between signal nets and those
+vias over the tiles. Every miss stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +13.5 ps (sign-off); top -151.4 ps after its tree, flow report (open) | F1, T1 |
-| hold at FF | WNS >= 0 | tile +6.0 ps (sign-off); top +2.1 ps after its tree, flow report | F1, T1 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,496 ps setup, +6.0 ps hold (sign-off) | F1 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +13.5 ps; top -83.0 ps (open) | F3, F4 |
+| hold at FF | WNS >= 0 | tile +6.0 ps; top -165.8 ps (open) | F3, F4 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,496 ps setup, +6.0 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F3, F4 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30 (open), 18 of 20 | F1, CI |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 99.7%, 98.9% | F1, F2 |
-| tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 598,000 cells placed in all | S1, F2 |
-| outline | 1.6:1 | 617.4 x 386.1 um (1.60:1) | F2 |
-| keep-out | 15% W x 25% H, no cell or signal wire | 92.6 x 96.5 um, no cell inside on the clock-tree database; wires not yet judged | own check |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30 (open, the five survivors argued equivalent), 18 of 20 | F3, F4 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 99.7%, 98.9% | F3, F4 |
+| tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
+| outline | 1.6:1 | 617.1 x 386.1 um (1.598:1) | own check |
+| keep-out | 15% W x 25% H, no cell or signal wire | 92.6 x 96.5 um, no cell and no signal wire inside the routed top | own check |
 | tile utilization | 58% | 53.8% after routing (open) | own check |
-| channels between tiles | at most 10 um | 9.88 um | own check |
-| SLVT share | at most 32% | tile 22.5%, whole design 22.2% | own check |
-| clock skew, top and tiles | 100 ps | 332.9 ps at SS over top and tiles (open) | own check |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.40%; top not judged, since the top is not routed | F1, T1 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top not judged, since the top is not routed | F1, T1 |
+| channels between tiles | at most 10 um | 9.72 to 9.88 um | own check |
+| SLVT share | at most 32% | tile 22.5%, whole design 22.1% | own check |
+| clock skew, top and tiles | 100 ps | 276.6 ps at SS over top and tiles, routed top (open) | own check |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.40%; top 8.64% on VDD, 9.86% on VSS (open) | F3, F4 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules on a quarter of its windows and one short (open) | F3, F4 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -96,9 +95,9 @@ several hours.
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
-| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (tile final netlist, top clock-tree netlist) |
-| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | fail: tile utilization 53.8%; top wires not judged |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the top's clock-tree netlist: setup -196.0 ps, hold -150.2 ps |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail: 332.9 ps |
+| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
+| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | fail: tile utilization 53.8%; every other target passes on the routed top (run V2) |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top (run V2): setup -118.0 ps, hold -165.7 ps, stall -20.6 ps; shift setup passes |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top (run V2): 276.6 ps at SS, 228.3 ps at FF |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
