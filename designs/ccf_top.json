@@ -58,7 +58,9 @@
       "+test=bus_reset",
       "+test=reset_min",
       "+test=framing",
-      "+test=review"
+      "+test=review",
+      "+test=insert_stall",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,8 @@ Findings
        and the bus side ends a pending access with ERROR when it sees the
        core in reset. The interface description gives each outcome.
      - ``test=core_reset``: core reset stepped through every core cycle of
-       a counter read and of a table write.
+       a counter read and of a table write. ``test=reset_start``: an access
+       at each ``hclk`` edge after a core reset.
    * - R5
      - Two neighbours can never both be seeds and a 2 x 2 quadrant is all
        neighbours, so a tile has at most four S seeds. A selection of four
@@ -101,7 +102,8 @@ Findings
      - None in the structure. The one-tower halo does not hold a halo
        tower's neighbours, so C seeds exist only for own towers. The
        specification states the limitation.
-     - This frame in the ``review`` case, checked against the model.
+     - ``test=review``: this frame in the ``review`` case, scored against
+       the model.
    * - R9
      - At 64 records a frame the collector is busy every cycle, so one lost
        cycle per tile switch grows the backlog until tile records are
@@ -123,9 +125,9 @@ Findings
        and a clamp could never act.
      - minor
      - No clamp. The specification states the bound.
-     - Largest-sum frame in the ``review`` case; coverage of
-       ``ccf_correct`` (every line and branch reached in the one coverage
-       run).
+     - ``test=review``: largest-sum frame in the ``review`` case; coverage
+       of ``ccf_correct`` (every line and branch reached in the one
+       coverage run).
    * - R12
      - A stage has about 760 ps of logic after the derate, not 800, and the
        tile clock pins' centroid lies below the array centre.
@@ -178,7 +180,9 @@ Findings
        last beat and then holds ``s_axis_tready`` low. Tables are served
        only when the core is idle.
      - ``test=ahb`` (``RUN`` cleared in mid-frame, table access while a
-       frame is in flight).
+       frame is in flight); ``test=insert_stall`` (``RUN`` cleared while
+       zero beats are inserted, while beats are discarded and at random
+       points of a stream).
    * - D3
      - With the FIFO full and ``m_axis_tready`` low, the stall holds the
        memory address at the last word read, so a table access while idle

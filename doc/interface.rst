@@ -102,15 +102,17 @@ Input stream
 ~~~~~~~~~~~~
 
 A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
-``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 during a core reset, while
-the pipeline is stalled, while the input unit inserts zero beats after an
+``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 from the third rising
+edge of ``clk`` after ``rst_n`` falls until the reset ends, while the pipeline
+is stalled, while the input unit inserts zero beats after an
 early ``s_axis_tlast``, and at a frame boundary while ``RUN`` is 0.
 
 Output stream
 ~~~~~~~~~~~~~
 
 A word moves at a rising edge of ``clk`` where ``m_axis_tvalid`` and
-``m_axis_tready`` are both 1. ``m_axis_tvalid`` is 0 during a core reset.
+``m_axis_tready`` are both 1. ``m_axis_tvalid`` is 0 from the third rising
+edge of ``clk`` after ``rst_n`` falls until the reset ends.
 Once ``m_axis_tvalid`` is 1 the word and ``m_axis_tlast`` hold until the word
 moves. The words of a frame leave in the order given in the specification
 (section Collection), and frames leave in the order in which they were
@@ -280,44 +282,104 @@ carries out the command. A write takes effect in that cycle.
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one register,
+memory or port, and the testbench run that checks it. Runs are named by
+their plusargs, as in the specification (section Test plan). Edges of
+``hclk`` are counted from the first rising edge after the named event.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 47 25
 
    * - case
      - outcome
-   * - table access while ``RUN`` is 1, or while a frame is in flight
-     - ERROR, no effect on the table
-   * - table access while the output FIFO is full and ``stall_q`` is 1, core
-       idle
-     - served at the addressed word
+     - test
+   * - table access and a frame's calibration or grid read
+     - They never meet. A table access is granted only while the core is
+       idle, and the core stays idle through the access, because ``RUN``
+       cannot be written while it runs and no beat is accepted at a frame
+       boundary with ``RUN`` at 0. An access while ``RUN`` is 1 or a frame
+       is in flight ends with ERROR and has no effect on the table.
+     - ``test=ahb``; assertion ``table_only_idle`` in ``ccf_regs``
+   * - table access while ``stall_q`` is 1 (output FIFO full,
+       ``m_axis_tready`` low, core idle)
+     - served at the addressed word; the words beside it keep their
+       values
+     - ``test=ahb``
+   * - threshold write while a frame is in flight, running or frozen
+     - OKAY, and ``THR_S`` or ``THR_C`` reads the new value at once. The
+       frame keeps the thresholds it started with. A write carried out in
+       the cycle in which beat 0 is accepted, or earlier, applies to that
+       frame, and a later one from the next frame.
+     - ``test=ahb`` (write while the frame is frozen), ``test=random``
+       (writes while the frame before streams)
    * - ``RUN`` cleared in the middle of a frame
-     - the frame's remaining beats are accepted, then ``s_axis_tready`` is 0
-   * - threshold write while a frame is in flight
-     - OKAY; the frame keeps the thresholds it started with, and the next
-       frame whose beat 0 is accepted uses the new value
+     - the frame's remaining beats are accepted, then ``s_axis_tready`` is
+       0
+     - ``test=ahb``
+   * - ``RUN`` cleared at a frame boundary while beat 0 is offered
+     - the order is free: the frame is accepted whole or not at all
+     - ``test=insert_stall``
+   * - ``RUN`` cleared while zero beats are inserted after an early
+       ``s_axis_tlast``, also while the stall holds them
+     - the inserted beats complete the frame, then ``s_axis_tready`` is 0
+     - ``test=insert_stall``
+   * - ``RUN`` cleared while beats are discarded after a missing
+       ``s_axis_tlast``
+     - beats through the next ``s_axis_tlast`` are accepted and discarded,
+       then ``s_axis_tready`` is 0
+     - ``test=insert_stall``
+   * - stall while zero beats are inserted
+     - insertion stops with the pipeline and goes on when the stall falls
+     - ``test=insert_stall``
    * - counter read in the cycle of an increment
      - the value before the increment
+     - ``test=insert_stall`` (``FRAMES`` while frames end back to back),
+       ``test=ahb`` and ``test=backpressure`` (``STALL_CYCLES`` read twice
+       during a stall)
    * - core reset while no access is pending
-     - an access that starts during the core reset or within 8 ``hclk``
-       cycles after ``rst_n`` rises ends with ERROR and has no effect; later
-       accesses are served
+     - An access that starts during the core reset, or whose address phase
+       falls on ``hclk`` edges 1 to 4 after ``rst_n`` rises, ends with ERROR
+       and has no effect. From edge 7 on, accesses are served. At edges 5
+       and 6 either outcome occurs, depending on the phase of the clocks.
+     - ``test=reset_start`` (edges 1 to 9), ``test=core_reset`` and
+       ``test=reset_min`` (edge 1 or 2)
    * - core reset while an access is pending and before the slave has seen
        the acknowledge
      - ERROR; a table write may or may not have taken effect, and every
        register is at its reset value
+     - ``test=core_reset``, ``test=reset_min``
    * - core reset after the slave has seen the acknowledge
      - the response taken before the reset (OKAY with the value read, or the
        ERROR decided before the reset)
+     - ``test=core_reset``
+   * - core reset and the streams
+     - Beats accepted at the first three ``clk`` edges after ``rst_n``
+       falls are lost with their frame, and so are the frames in flight and
+       the words in the output FIFO. A word can still move at those three
+       edges. After the reset, frame numbers start again from 0 and the
+       next beat starts a frame (specification, section Framing).
+     - ``test=core_reset``, ``test=reset_min``
    * - bus reset while an access is pending
      - the access is abandoned; the core finishes the command it started
        (a write takes effect) and nothing is returned
+     - ``test=bus_reset``, ``test=reset_min``
+   * - bus reset and the streams
+     - no effect on the streams, and the core keeps its own state
+     - ``test=bus_reset``
    * - both resets together
-     - as each alone; the first access that starts 8 ``hclk`` cycles or
-       more after both resets have ended is served normally
+     - As each alone. An access that starts after ``hresetn`` rises is
+       served when its address phase falls on ``hclk`` edge 7 or later after
+       ``rst_n`` rises, which holds for the first access after both resets
+       applied together at their minimum lengths.
+     - ``test=reset_start`` (from power-up), ``test=reset_min``
    * - early ``s_axis_tlast``
      - one framing error; zero beats complete the frame
+     - ``test=framing``
    * - missing ``s_axis_tlast``
      - one framing error; beats through the next ``s_axis_tlast`` are
        discarded
+     - ``test=framing``
    * - ``s_axis_tlast`` late (at an index past the last beat)
      - as missing ``s_axis_tlast``
+     - ``test=framing``

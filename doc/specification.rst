@@ -609,3 +609,122 @@ RTL freeze
 The RTL is frozen at commit 14f1acc, which registers the table read data
 beside the memories. From then on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
+
+Test plan
+---------
+
+The top-level testbench ``ccf_top_tb`` drives and reads the ports of
+``ccf_top`` only. Output words are scored against the words that the
+reference model writes for each case in ``tests/cases``, and register reads
+against the values that the testbench wrote and the events that it counted
+at the ports. Checkers on the ports hold the stream handshakes, the AHB-Lite
+responses, the output framing and the stall's hold on the input, after the
+note "systemverilog assertion". A run passes when neither they nor the RTL's
+own assertions fail. Each run is one entry of the testbench's plusargs list
+and is named after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``test=workload``
+     - The workload case, 128 frames back to back with ``m_axis_tready``
+       held high. Every beat must be accepted in the cycle after the one
+       before, for at least 1,000 cycles, and the frame latency is held to
+       its limit.
+   * - ``test=random``
+     - frames of random samples with random input gaps, thresholds written
+       while the frame before streams
+   * - ``test=backpressure``
+     - ``m_axis_tready`` toggling, random, held low until the input stops,
+       then bursty
+   * - ``test=ahb``
+     - register map, refused transfers, both tables, run control, and
+       table and threshold accesses that meet a frame or the stall
+   * - ``test=core_reset``
+     - the case's core resets in mid-frame, then a core reset of 4 cycles
+       stepped through every ``clk`` cycle of a ``FRAMES`` read, and one of
+       5 cycles through a table write
+   * - ``test=bus_reset``
+     - bus resets at random points of the case's stream, some during an
+       access
+   * - ``test=reset_min``
+     - random traffic and register accesses interrupted by each reset alone
+       and by both, at their minimum lengths; each reset stepped through a
+       table write; the raw resets in test mode
+   * - ``test=framing``
+     - early, missing and late ``s_axis_tlast``
+   * - ``test=review``
+     - the frames of the design review findings, ``m_axis_tready``
+       toggling and then bursty
+   * - ``test=insert_stall``
+     - ``FRAMES`` read while frames end; the stall while zero beats are
+       inserted; ``RUN`` cleared during insertion, during discarding and
+       at random points of a stream
+   * - ``test=reset_start``
+     - Both resets at their minimum lengths from power-up, with every
+       register and memory at a random value (plusargs
+       ``+verilator+rand+reset+2 +verilator+seed+2``), then an access at
+       each ``hclk`` edge after a core reset of 4 cycles.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - requirement
+     - run
+     - check
+   * - core reset alone in mid-traffic
+     - ``test=core_reset``, ``test=reset_min``
+     - output scored across the reset, counters and frame numbers from 0
+   * - bus reset alone in mid-traffic
+     - ``test=bus_reset``, ``test=reset_min``
+     - output scored through the resets
+   * - both resets in mid-traffic
+     - ``test=reset_min``
+     - registers, tables and a scored stream afterwards
+   * - access in the first cycle after a core reset
+     - ``test=core_reset``, ``test=reset_min``, ``test=reset_start``
+     - a write at ``hclk`` edge 1 or 2 ends with ERROR and the register
+       stays at 0; ``test=reset_start`` steps the access over edges 1 to 9
+   * - access in the first cycle after a bus reset
+     - ``test=bus_reset``, ``test=reset_min``
+     - a read ends OKAY with the register's or the table word's value
+   * - access in the first cycle after both resets
+     - ``test=reset_min``, ``test=reset_start``
+     - a ``STATUS`` read ends OKAY with its value
+   * - core reset of 4 cycles alone, from a random state
+     - ``test=reset_min``
+     - from random traffic, with a ``THR_C`` write in the first cycle
+       after it
+   * - bus reset of 8 cycles alone, from a random state
+     - ``test=reset_min``
+     - from random traffic
+   * - both resets at their minimum lengths, from a random state
+     - ``test=reset_min``, ``test=reset_start``
+     - from random traffic, and from random power-up contents
+   * - core reset of 4 cycles in each cycle of a transfer between clocks
+     - ``test=reset_min``, ``test=core_reset``
+     - every ``clk`` cycle of a table write, and of a ``FRAMES`` read
+   * - bus reset of 8 cycles in each cycle of a transfer between clocks
+     - ``test=reset_min``
+     - every ``hclk`` cycle of a table write
+   * - both resets at their minimum lengths in each cycle of a transfer
+       between clocks
+     - ``test=reset_min``
+     - every ``clk`` cycle of a table write
+
+Neither reset alone is applied from power-up contents. Until its own reset
+has acted, the other side can start or answer a command of its power-up
+state, so at power-up both resets are applied together. After power-up a
+reset alone starts from the state that random traffic leaves.
+
+The AHB-Lite slave's case arm for its two unused state codes can be reached
+only from a power-up value. The seed of ``test=reset_start`` starts the state
+register in one of them with the synchronized bus reset high, and the arm
+returns it to IDLE at the first edge.

@@ -24,6 +24,7 @@ module ccf_top_tb;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_FRAMES = 1024;
   localparam int LATENCY_LIMIT = 96;
+  localparam int SUSTAINED_CYCLES = 1000;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int AHB_RETRIES = 40;
 
@@ -283,6 +284,11 @@ module ccf_top_tb;
   longint first_beat_cycle = -1;
   longint last_beat_cycle = -1;
   longint latency_queue[$];
+  int streak = 0;
+  int longest_streak = 0;
+
+  // frames that ended at their last index, by the cycle of that beat
+  longint frame_end_cycles[$];
 
   // output side
   expected_t expected_queue[$];
@@ -514,6 +520,9 @@ module ccf_top_tb;
     beats_accepted++;
     if (first_beat_cycle < 0)
       first_beat_cycle = at;
+    streak = at == last_beat_cycle + 1 ? streak + 1 : 1;
+    if (streak > longest_streak)
+      longest_streak = streak;
     last_beat_cycle = at;
     if (starts && beat.unscored)
       expected_queue.push_back('{data: '0, last: 1'b1, any: 1'b1, epoch: epoch, line: -1});
@@ -523,6 +532,8 @@ module ccf_top_tb;
       frames_ended++;
       latency_queue.push_back(measured ? at : -1);
     end
+    if (measured)
+      frame_end_cycles.push_back(at);
     if (error)
       framing_errors++;
   endfunction
@@ -652,6 +663,7 @@ module ccf_top_tb;
     while (expected_queue.size() > 0 && expected_queue[0].epoch < epoch)
       void'(expected_queue.pop_front());
     latency_queue.delete();
+    frame_end_cycles.delete();
     input_framing = '0;
     frames_started = 0;
     plan_frames_started = 0;
@@ -1084,6 +1096,8 @@ module ccf_top_tb;
     value = thr_table[2 * plan_frames_finished];
     access(1'b1, ADDR_THR_S, {16'h0, value}, rdata, result, 3'd2, 1'b1);
     bus_unlock();
+    if (result != AHB_ERROR)
+      fail($sformatf("THR_S write at the first hclk edge after a core reset ended %s, ERROR expected", result_name(result)));
     read_after_reset(ADDR_THR_S, rdata);
     if (result == AHB_OKAY && rdata[15:0] != value)
       fail($sformatf("THR_S write in the first cycle after a core reset ended OKAY but reads %h", rdata));
@@ -1184,6 +1198,9 @@ module ccf_top_tb;
     $display("FIGURE input_beats_per_kcycle %0d", rate);
     if (rate < 1000)
       fail($sformatf("%0d beats in %0d cycles, one beat per cycle is required", beats_accepted, last_beat_cycle - first_beat_cycle + 1));
+    $display("longest run of beats in consecutive cycles: %0d", longest_streak);
+    if (longest_streak < SUSTAINED_CYCLES)
+      fail($sformatf("one beat per cycle held for %0d cycles, at least %0d are required", longest_streak, SUSTAINED_CYCLES));
     report_latency();
     check_counters(1'b0);
   endtask
@@ -1697,6 +1714,22 @@ module ccf_top_tb;
       fail($sformatf("STATUS read in the first cycle after %s: %s with %h", what, result_name(result), rdata));
   endtask
 
+  // the first access after a core reset alone starts at its first or second hclk edge: refused, with no effect
+  task automatic first_access_refused(string what);
+    logic [31:0] rdata;
+    int result;
+    int read_result;
+    access(1'b1, ADDR_THR_C, 32'h0000_5A5A, rdata, result);
+    if (result != AHB_ERROR)
+      fail($sformatf("THR_C write in the first cycle after %s: %s, ERROR expected", what, result_name(result)));
+    read_result = AHB_ERROR;
+    for (int attempt = 0; attempt < AHB_RETRIES && read_result != AHB_OKAY; attempt++)
+      access(1'b0, ADDR_THR_C, '0, rdata, read_result);
+    if (read_result != AHB_OKAY || rdata != 0)
+      fail($sformatf("THR_C after the write in the first cycle after %s: %s with %h, OKAY with 0 expected", what,
+                     result_name(read_result), rdata));
+  endtask
+
   // a table word written and read, then a short scored stream
   task automatic check_recovery(string what);
     int word;
@@ -1729,13 +1762,14 @@ module ccf_top_tb;
           @(posedge clk_sample);
         bus_lock();
         case (which)
-          0: pulse_core_reset(4, 1'b1);
+          0: pulse_core_reset(4);
           1: pulse_bus_reset(8);
           default: pulse_both_resets(4, 8);
         endcase
-        if (which != 0) begin
+        if (which == 0)
+          first_access_refused("a core reset");
+        else
           first_access_served(which == 1 ? "a bus reset" : "both resets");
-        end
         bus_unlock();
         repeat (200)
           @(posedge clk_sample);
@@ -1886,6 +1920,227 @@ module ccf_top_tb;
     check_test_mode_resets();
   endtask
 
+  // both resets at their minimum lengths from time 0, so from whatever state the design powers up in
+  task automatic power_up_minimum();
+    fork
+      begin
+        repeat (4)
+          @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8)
+          @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    $asserton;
+    core_armed = 1'b1;
+    bus_armed = 1'b1;
+    core_reset_released();
+  endtask
+
+  // a THR_C write at each hclk edge after a core reset of 4 cycles: refused through edge 4, served from edge 7
+  task automatic sweep_access_after_core_reset();
+    logic [31:0] rdata;
+    logic [15:0] value;
+    longint released;
+    int edge_number;
+    int result;
+    int refused [12];
+    int served [12];
+    string summary;
+
+    foreach (refused[n]) begin
+      refused[n] = 0;
+      served[n] = 0;
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int edges = 0; edges < 9; edges++) begin
+        value = 16'($urandom_range(1, 16'hFFFF));
+        bus_lock();
+        repeat ($urandom_range(0, 4))
+          @(negedge clk);
+        pulse_core_reset(4);
+        released = hcycle;
+        repeat (edges)
+          @(posedge hclk);
+        @(negedge hclk);
+        edge_number = int'(hcycle - released) + 1;
+        access(1'b1, ADDR_THR_C, {16'h0, value}, rdata, result, 3'd2, 1'b1);
+        bus_unlock();
+        if (result == AHB_OKAY)
+          served[edge_number]++;
+        else
+          refused[edge_number]++;
+        if (edge_number <= 4 && result != AHB_ERROR)
+          fail($sformatf("THR_C write at hclk edge %0d after a core reset: %s, ERROR expected", edge_number, result_name(result)));
+        if (edge_number >= 7 && result != AHB_OKAY)
+          fail($sformatf("THR_C write at hclk edge %0d after a core reset: %s, OKAY expected", edge_number, result_name(result)));
+        read_after_reset(ADDR_THR_C, rdata);
+        if (rdata != (result == AHB_OKAY ? {16'h0, value} : 32'h0))
+          fail($sformatf("THR_C reads %h after a write at hclk edge %0d that ended %s", rdata, edge_number, result_name(result)));
+      end
+    end
+    summary = "";
+    foreach (refused[n])
+      if (refused[n] + served[n] > 0)
+        summary = {summary, $sformatf(" %0d:%0d/%0d", n, refused[n], served[n])};
+    $display("access after a core reset of 4 cycles, hclk edge:refused/served%s", summary);
+  endtask
+
+  task automatic run_reset_start();
+    logic [31:0] rdata;
+    int word;
+
+    power_up_minimum();
+    bus_lock();
+    first_access_served("both resets at their minimum lengths from power-up");
+    bus_unlock();
+
+    note("reset values");
+    check_register(ADDR_CTRL, 32'h0, "CTRL after power-up");
+    check_register(ADDR_STATUS, {16'h0, 8'(N_TILES), 5'h0, 3'b010}, "STATUS after power-up");
+    check_register(ADDR_THR_S, 32'h0, "THR_S after power-up");
+    check_register(ADDR_THR_C, 32'h0, "THR_C after power-up");
+    check_register(ADDR_FRAMES, 32'h0, "FRAMES after power-up");
+    check_register(ADDR_CLUSTERS, 32'h0, "CLUSTERS after power-up");
+    check_register(ADDR_STALL_CYCLES, 32'h0, "STALL_CYCLES after power-up");
+    check_register(ADDR_FRAMING_ERRORS, 32'h0, "FRAMING_ERRORS after power-up");
+    word = $urandom_range(0, CAL_WORDS - 1);
+    write_register(ADDR_CAL + 16'(4 * word), 32'h0246_8ACE);
+    check_register(ADDR_CAL + 16'(4 * word), 32'h0246_8ACE, "calibration word after power-up");
+
+    sweep_access_after_core_reset();
+
+    // the tables hold power-up contents, and these frames are empty whatever they hold
+    ready_mode = READY_RANDOM;
+    for (int f = 0; f < 6; f++)
+      send_empty_frame(GAPS_RANDOM);
+    check_counters(1'b1);
+  endtask
+
+  function automatic int frames_ended_by(longint at);
+    int count;
+    count = 0;
+    foreach (frame_end_cycles[n])
+      if (frame_end_cycles[n] <= at)
+        count++;
+    return count;
+  endfunction
+
+  // run control and the stall at the input unit, with empty frames only, so no table is loaded
+  task automatic run_insert_stall();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    int result;
+    int lower;
+    int upper;
+    int planned;
+    int started;
+    int accepted;
+
+    power_up();
+    ready_mode = READY_HIGH;
+
+    note("FRAMES read while frames end back to back");
+    for (int f = 0; f < 10; f++)
+      send_frame(-1, 16'hFFFF, 16'hFFFF, EXPECT_EMPTY, GAPS_NONE, 1'b0);
+    for (int k = 0; k < 6; k++) begin
+      locked_access(1'b0, ADDR_FRAMES, '0, value, result);
+
+      // FRAMES counts a frame one edge after the edge that accepts its last beat
+      lower = frames_ended_by(transfers[0].start_cycle - 2);
+      upper = frames_ended_by(transfers[0].end_cycle);
+      if (result != AHB_OKAY || value < lower || value > upper)
+        fail($sformatf("FRAMES read %s with %0d between cycles %0d and %0d, in which %0d to %0d frames had ended",
+                       result_name(result), value, transfers[0].start_cycle, transfers[0].end_cycle, lower, upper));
+    end
+    wait_input_drained();
+    wait_output_drained();
+
+    note("the output held until the stall reaches the input while it inserts zero beats");
+    ready_mode = READY_LOW;
+    planned = frames_started + 12;
+    for (int f = 0; f < 12; f++) begin
+      expect_frame(EXPECT_EMPTY, -1);
+      push_beat('0, 1'b1, 0);
+    end
+    repeat (800)
+      @(posedge clk_sample);
+    read_register(ADDR_STATUS, status);
+    if (status[2:0] != 3'b101)
+      fail($sformatf("STATUS %h with the output held, RUN and STALL expected", status));
+    read_register(ADDR_FRAMES, value);
+    started = frames_started;
+    if (value != started - 1 || beat_queue.size() == 0)
+      fail($sformatf("FRAMES %0d with %0d frames started and %0d beats waiting, so the stall did not stop an inserted frame",
+                     value, started, beat_queue.size()));
+    read_register(ADDR_STALL_CYCLES, first);
+    read_register(ADDR_STALL_CYCLES, second);
+    if (second <= first)
+      fail($sformatf("STALL_CYCLES reads %0d and then %0d while the stall holds", first, second));
+
+    note("RUN cleared while the inserted frame is frozen: the frame is completed and the input stops");
+    accepted = beats_accepted;
+    set_run(1'b0);
+    ready_mode = READY_HIGH;
+    wait_output_drained(4000, planned - started);
+    repeat (300)
+      @(posedge clk_sample);
+    if (beats_accepted != accepted || frames_started != started)
+      fail($sformatf("%0d beats accepted with RUN 0 after the inserted frame", beats_accepted - accepted));
+    read_register(ADDR_STATUS, status);
+    if (status[2:0] != 3'b010)
+      fail($sformatf("STATUS %h once the inserted frame left with RUN 0, IDLE expected", status));
+    check_register(ADDR_FRAMES, started, "FRAMES once the inserted frame was completed");
+    set_run(1'b1);
+    wait_input_drained();
+    wait_output_drained();
+
+    note("RUN cleared while beats after a missing s_axis_tlast are discarded");
+    expect_frame(EXPECT_EMPTY, -1);
+    for (int b = 0; b < BEATS + 4; b++)
+      push_beat({4{32'($urandom)}}, 1'b0, 0);
+    wait_input_drained();
+    set_run(1'b0);
+    accepted = beats_accepted;
+    for (int b = 0; b < 3; b++)
+      push_beat({4{32'($urandom)}}, b == 2, pick_gap(GAPS_RANDOM));
+    expect_frame(EXPECT_EMPTY, -1);
+    for (int b = 0; b < BEATS; b++)
+      push_beat({4{32'($urandom)}}, b == BEATS - 1, 0);
+    repeat (300)
+      @(posedge clk_sample);
+    if (beats_accepted != accepted + 3)
+      fail($sformatf("%0d beats accepted with RUN 0 after a missing s_axis_tlast, the 3 through the next s_axis_tlast expected",
+                     beats_accepted - accepted));
+    set_run(1'b1);
+    wait_input_drained();
+
+    note("RUN cleared at random points of a stream of frames: a frame goes in whole or not at all");
+    for (int k = 0; k < 4; k++) begin
+      for (int f = 0; f < 3; f++)
+        send_frame(-1, 16'hFFFF, 16'hFFFF, EXPECT_ANY, GAPS_NONE, 1'b0);
+      repeat ($urandom_range(0, 2 * BEATS))
+        @(posedge clk_sample);
+      set_run(1'b0);
+      repeat (2 * BEATS)
+        @(posedge clk_sample);
+      note($sformatf("RUN 0 with %0d beats waiting", beat_queue.size()));
+      if (input_framing != '0 || beat_queue.size() % BEATS != 0)
+        fail($sformatf("RUN 0 stopped the input at beat %0d of a frame, with %0d beats waiting", input_framing.index,
+                       beat_queue.size()));
+      set_run(1'b1);
+      wait_input_drained();
+    end
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // test selection, one process for each run
   function automatic logic selected(string name);
     string wanted;
@@ -1918,7 +2173,7 @@ module ccf_top_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!(selected("workload") || selected("random") || selected("backpressure") || selected("ahb")
           || selected("core_reset") || selected("bus_reset") || selected("reset_min") || selected("framing")
-          || selected("review"))) begin
+          || selected("review") || selected("reset_start") || selected("insert_stall"))) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -1966,6 +2221,16 @@ module ccf_top_tb;
 
   initial if (selected("review")) begin
     run_review();
+    finish_run();
+  end
+
+  initial if (selected("reset_start")) begin
+    run_reset_start();
+    finish_run();
+  end
+
+  initial if (selected("insert_stall")) begin
+    run_insert_stall();
     finish_run();
   end
 
