@@ -21,7 +21,7 @@ signoff: signoff-ccf_tile signoff-ccf_top own-checks
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
 OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
-  check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast
+  check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast check-views-tile check-views-top
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -33,6 +33,11 @@ check-scan-tile: ccf_tile-final
 
 check-scan-top: ccf_top-final
 	python3 tests/scan_shift.py ccf_top build/ccf_top/9_final/ccf_top.v build/ccf_tile/9_final/ccf_tile.v
+
+# each level's Liberty views against its final layout at SS, TT and FF
+check-views-tile: ccf_tile-check-views
+
+check-views-top: ccf_top-check-views
 
 check-targets: ccf_top-route
 	python3 tests/check_targets.py build/ccf_tile/8_route/ccf_tile.odb build/ccf_top/8_route/ccf_top.odb

@@ -10,9 +10,10 @@ export SYNTH_VT := LVT SLVT
 export SYNTH_ABC_PERIOD := 941
 
 # floorplan
-# Placed cells grow by about a fifth over the synthesized area once scan, the clock tree and repair are in.
+# Routed cells, without filler, came to 1.117 times the synthesized area once scan, the clock tree and
+# repair were in (6,639 against 5,942 um2), so the core is sized for 58% after routing.
 export FLOOR_UTILIZATION := 0.58
-export FLOOR_GROWTH := 1.20
+export FLOOR_GROWTH := 1.117
 # A square tile lets three rows of four, with the strips, fill the top's 1.6:1 outline.
 export FLOOR_ASPECT := 1.0
 export FLOOR_PIN_LAYER := M5
@@ -25,8 +26,10 @@ export PDN_SCRIPT := flow/pdn_tile.tcl
 
 # placement
 export PLACE_DENSITY := 0.66
-export ROUTE_LAYERS := M2-M6
-export CLOCK_LAYERS := M4-M6
+# Signals route on M2 to M5, so that M6 holds only the supply straps and the top crosses the tiles on M6
+# between the straps and on all of M7.
+export ROUTE_LAYERS := M2-M5
+export CLOCK_LAYERS := M4-M5
 
 # clock tree and routing
 # Hold inside a tile reads a few ps worse in flat timing than alone, so the tile keeps a margin.

@@ -33,6 +33,9 @@ export FLOOR_GRID_ORIENT := R0
 
 # scan
 export SCAN_CHAINS := 25
+# Chains are stitched by strip and channel, and their shares are balanced against the tile's own chains.
+export SCAN_STITCH_SCRIPT := flow/scan_stitch_top.tcl
+export SCAN_TILE_NETLIST := build/ccf_tile/1_synth/ccf_tile.v
 
 # power grid
 export PDN_SCRIPT := flow/pdn_top.tcl
@@ -48,4 +51,5 @@ export MAX_WIRE_LENGTH := 150
 export HOLD_MARGIN := 5
 export ROUTE_ADJUSTMENT := 0.3
 export ROUTE_ALLOW_CONGESTION := 10
+export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl

@@ -14,7 +14,7 @@ global_connect
 
 # scan chains by location
 if {$::env(SCAN_CHAINS) > 0} {
-  source flow/scan_stitch.tcl
+  source $::env(SCAN_STITCH_SCRIPT)
 }
 estimate_parasitics -placement
 report_worst_slack -max

@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global place cts route final gds views handoff check early ci
+.PHONY: FORCE synth floorplan pdn global place cts route final gds views handoff check-views check early ci
 FORCE:
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -105,9 +105,11 @@ $(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/2_floorplan/$(DESIGN).odb $(OPENROAD) $(PDN_SCRIPT) -log $(@D)/pdn.log
 
 # global placement
-GLOBAL_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS
+export SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
+GLOBAL_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS \
+  $(if $(SCAN_TILE_NETLIST),SCAN_TILE_NETLIST)
 $(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl flow/scan_replace.tcl \
-  flow/scan_stitch.tcl $(BLOCK_LIBS_SLOW) FORCE
+  $(SCAN_STITCH_SCRIPT) $(SCAN_TILE_NETLIST) $(BLOCK_LIBS_SLOW) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 
 $(BUILD)/4_global/$(DESIGN).odb: $(BUILD)/4_global/inputs.sha
@@ -123,12 +125,13 @@ $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/inputs.sha
 
 # clock tree and repair at both corners
 CTS_SETTINGS := SLOW_LIBS FAST_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE HOLD_MARGIN BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
-$(BUILD)/7_cts/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) flow/cts.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) \
+CTS_SCRIPT ?= flow/cts.tcl
+$(BUILD)/7_cts/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) $(CTS_SCRIPT) flow/load.tcl $(BLOCK_LIBS_SLOW) \
   $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb CORNERS="slow fast" $(OPENROAD) flow/cts.tcl \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/5_place/$(DESIGN).odb CORNERS="slow fast" $(OPENROAD) $(CTS_SCRIPT) \
 	  -log $(@D)/cts.log
 
 # routing, antennas and filler
@@ -162,7 +165,8 @@ $(BUILD)/9_final/$(DESIGN).gds: $(BUILD)/9_final/klayout.lyt $(BLOCK_GDS)
 	! grep -q '^\[ERROR\]' $(@D)/gds.log
 
 # hand-off views of a hardened level, one corner a session, from an SDC that leaves the clock undriven
-VIEW_INPUTS := $(BUILD)/9_final/$(DESIGN).spef flow/views.tcl flow/load.tcl $(SDC_FILE)
+VIEW_INPUTS := $(BUILD)/9_final/$(DESIGN).spef flow/views.tcl flow/load.tcl $(SDC_FILE) $(BLOCK_LIBS_SLOW) \
+  $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)
 $(BUILD)/views/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
@@ -178,18 +182,43 @@ $(BUILD)/views/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_FF.log
 
+# The tile's abstract opens M6 between its supply straps to the top's wiring. The top's abstract opens the
+# keep-out to the chip's process monitor and leaves its M9 supply straps to the chip's grid.
+ifeq ($(DESIGN),ccf_tile)
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib flow/abstract_lef.py
 	python3 flow/abstract_lef.py $(@D)/$(DESIGN)_bloated.lef $(@D)/$(DESIGN)_shapes.lef M6 $@
+else
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_SS.lib flow/abstract_top_lef.py
+	python3 flow/abstract_top_lef.py $(@D)/$(DESIGN)_bloated.lef $(BUILD)/9_final/$(DESIGN).def $@
+endif
 
 $(BUILD)/views/$(DESIGN).gds: $(BUILD)/9_final/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
 
+# constraints of each mode as the timer holds them, readable without the flow's scripts
+$(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/9_final/$(DESIGN).spef flow/handoff_sdc.tcl $(SDC_FILE) $(BLOCK_LIBS_SLOW) \
+  $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)
+	mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final SIGNOFF_MODE=$* OUTPUT=$@ \
+	  $(OPENROAD) flow/handoff_sdc.tcl -log $(@D)/sdc_$*.log
+
 # hand-off set
-handoff: views
-	mkdir -p $(BUILD)/handoff
-	cp $(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_*.lib $(BUILD)/handoff/
-	cp $(BUILD)/9_final/$(DESIGN).v $(BUILD)/9_final/$(DESIGN).spef $(SDC_FILE) $(BUILD)/handoff/
+HANDOFF_VIEWS := $(addprefix $(BUILD)/handoff/$(DESIGN),.gds .lef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
+HANDOFF_LAYOUT := $(addprefix $(BUILD)/handoff/$(DESIGN),.v .spef)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
+
+$(HANDOFF_VIEWS): $(BUILD)/handoff/%: $(BUILD)/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT): $(BUILD)/handoff/%: $(BUILD)/9_final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Liberty views against the final layout at their own corners
+check-views: $(foreach tag,SS TT FF,$(BUILD)/views/$(DESIGN)_$(tag).lib)
+	python3 tests/check_views.py $(DESIGN) $(BUILD)/9_final $(BUILD)/views $(BUILD)/views/check --sdc $(SDC_FILE)
 
 # floorplan targets on the placed design
 check: $(BUILD)/4_global/$(DESIGN).odb

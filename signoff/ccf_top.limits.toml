@@ -97,3 +97,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_frame_latency_cycles"
 max = 96
+
+# outline at 58% tile utilization: 598.9 x 374.8 um (1.6:1), plus one row pair of rounding in height
+[[goal]]
+figure = "die_area_um2"
+max = 224800
