@@ -489,26 +489,29 @@ collection, 8 of correction and 2 of output. The limit is 96 cycles.
 Floorplan
 ---------
 
-The tile is a square hard macro of 111.9 x 112.3 um with a core inset of
+The tile is a square hard macro of 108.05 x 108.54 um with a core inset of
 0.54 um on each side. All 229 signal pins lie on its south edge on M5, with
 ``clk`` at the middle, the broadcast lanes 0 and 1 and chain 0 to its west
-and lanes 2 and 3, the cluster port and chain 1 to its east. The tile routes
-on M1 to M6.
+and lanes 2 and 3, the cluster port and chain 1 to its east. The tile's
+signals route on M2 to M5 and its clock tree on M4 and M5, so that M6 holds
+only the tile's supply straps. Run T3 routed the tile at 57.6% core
+utilization with no global-route overflow (M2 53%, M3 57%, M4 23% and M5 15%
+of their capacity) and no marker after detailed routing.
 
-The top is a rectangle of 617.4 x 386.1 um (1.60:1). Its twelve tiles stand
+The top is a rectangle of 598.8 x 374.8 um (1.60:1). Its twelve tiles stand
 in three rows of four, 10 um apart, with the west strip (36 um) holding the
 input stage, the calibration and its eight 64x28 memories, and the east strip
 (15% of the die width) holding collection, correction, output and the four
 256x32 memories. The memories' pins are on their west edges, so each column
 faces west toward the logic it serves. The strip under the array (20 um)
 holds the register block and the AHB-Lite slave. The northeast keep-out of
-92.6 x 96.5 um (15% of the width by 25% of the height) has a placement
+89.8 x 93.7 um (15% of the width by 25% of the height) has a placement
 blockage and routing obstructions on M1 to M7. Input stream pins are on the
 west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
 and test ports on the south edge. Top signals route on M1 to M7, and M8 and
-M9 carry power only. The tile's abstract blocks M1 to M5 whole and on M6 only
-the tile's own signal wiring, so that top nets cross the tiles on M6 between the
-tile's supply straps and on M7. Without this, every horizontal top net must
+M9 carry power only. The tile's abstract blocks M1 to M5 whole and leaves M6 open
+between the tile's supply straps, so that top nets cross the tiles on M6
+between the straps and on all of M7. Without this, every horizontal top net must
 pass a 10 um channel, and global routing of the top overflows. The supply
 straps are pin shapes only and not obstructions, because global routing takes
 away the M7 capacity above every M6 obstruction of a macro and would close M7
@@ -524,13 +527,13 @@ for the same reason.
      - ``ccf_tile``
      - ``ccf_top``
    * - die (um)
-     - 111.9 x 112.3
-     - 617.4 x 386.1
+     - 108.05 x 108.54
+     - 598.81 x 374.76
    * - core utilization after routing
-     - 54% (target 58%)
-     - 68% with the tiles and memories
+     - 57.6% (run T3)
+     - not yet routed at this outline
    * - routing layers
-     - M1 to M6
+     - M1 to M5 (M6 supply straps only)
      - M1 to M7, M8 and M9 for power
 
 Power grid
@@ -575,33 +578,36 @@ the midway between the shortest and longest clock tree paths of its view.
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The present tile outline was fixed before scan and the clock tree were in,
-and the routed tile fills 53.8% of its core (6,639 um2 of cells without
-filler). At the specification's 58% the tile core is 11,447 um2, so the tile
-becomes 108.1 x 108.5 um with the same 0.54 um inset, and the top follows
-from the same floorplan rules (10 um channels, 36 um west strip, 20 um south
-strip, east strip of 15% of the width, 1.6:1).
+The tile's core is sized from its synthesized cell area, 5,942 um2, grown by
+1.117 for scan, the clock tree and repair (the routed-to-synthesized ratio of
+the first routed tile, 6,639 against 5,942 um2), at 58% utilization. This
+gives a core of 11,444 um2, 106.97 um wide and 107.46 um tall (a whole number
+of row pairs), and a tile of 108.05 x 108.54 um with the 0.54 um inset. The
+top follows from the floorplan rules (10 um channels, 36 um west strip, 20 um
+south strip, east strip of 15% of the width, 1.6:1).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - present build
-     - at 58% tile utilization
+     - derived
+     - built (run T4 floorplan)
    * - tile (um)
-     - 111.9 x 112.3
      - 108.1 x 108.5
+     - 108.05 x 108.54
    * - tile pitch across, down (um)
-     - 121.8, 122.3
      - 117.9, 118.3
+     - 117.94, 118.26
    * - die (um)
-     - 617.4 x 386.1
      - 598.9 x 374.8 (1.60:1)
+     - 598.81 x 374.76 (1.598:1)
    * - die area (um2)
-     - 238,390
      - 224,430
+     - 224,410
 
-The derived die area of 224,430 um2 is the outline goal for ``die_area_um2``.
+The die area goal for ``die_area_um2`` is 224,800 um2, the derived area with
+one row pair of rounding in height. The routed tile of run T3 fills 57.6% of
+its core.
 
 RTL freeze
 ----------

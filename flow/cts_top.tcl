@@ -118,6 +118,125 @@ if {[llength $tiles] || [llength $memories]} {
   repair_clock_nets
 }
 
+# leaf nets split by place
+# Over the tiles there are no rows, so the legalizer moves a leaf buffer into the nearest channel, which is
+# often not the channel of its registers: broadcast column registers were driven across a whole tile row
+# (120 um, 200 ps of clock slew at TT). Each group of registers away from its driver gets a copy of the
+# driver beside it, fed from the driver's own input, so that the level count stays the same.
+proc register_pin {iterm} {
+  return [expr {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc clone_driver {driver x y} {
+  set block [ord::get_db_block]
+  set index [incr ::clones]
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy$index]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set output [odb::dbNet_create $block [$driver getName]_copy${index}_out]
+  $output setSigType CLOCK
+  [clock_output $clone] connect $output
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+set ::clones 0
+set ::group_buffers 0
+set reach [expr {25 * $dbu}]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""
+      || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[register_pin $iterm]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+
+  # groups of registers within reach of their first member, in order of x
+  set points [lsort -integer -index 0 $points]
+  set groups {}
+  while {[llength $points]} {
+    lassign [lindex $points 0] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach point $points {
+      lassign $point x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend members $point
+      } else {
+        lappend rest $point
+      }
+    }
+    lappend groups $members
+    set points $rest
+  }
+
+  # the group nearest the driver keeps it if within reach, every other group gets a copy
+  lassign [[clock_output $driver] getAvgXY] found driver_x driver_y
+  set nearest ""
+  set nearest_distance ""
+  set centres {}
+  foreach members $groups {
+    set count [llength $members]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double($count))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend centres [list $x $y]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [expr {[llength $centres] - 1}]
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance > $reach} {
+    set nearest -1
+  }
+  if {[llength $groups] == 1 && $nearest == 0} {
+    continue
+  }
+  # A copy far from the driver's own source would stretch the net ahead of it across a tile, so such a group
+  # gets a buffer of its own behind the driver instead, one level deeper, which the register rounds below
+  # balance.
+  set source [net_driver [[clock_input $driver] getNet]]
+  set source_distance ""
+  if {$source ne ""} {
+    lassign [[clock_output $source] getAvgXY] found source_x source_y
+    set source_distance [expr {abs($source_x - $driver_x) + abs($source_y - $driver_y)}]
+  }
+  set index -1
+  foreach members $groups centre $centres {
+    if {[incr index] == $nearest} {
+      continue
+    }
+    lassign $centre x y
+    if {$source ne "" && abs($x - $source_x) + abs($y - $source_y) <= $source_distance + $reach} {
+      set copy [clone_driver $driver $x $y]
+    } else {
+      set copy [clock_buffer [$driver getName]_group[incr ::clones] BUFx8_ASAP7_75t_L \
+        [[clock_output $driver] getNet] $x $y]
+      incr ::group_buffers
+    }
+    foreach point $members {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect [[clock_output $copy] getNet]
+    }
+  }
+  incr split_nets
+}
+puts "cts: $split_nets leaf nets split, [expr {$::clones - $::group_buffers}] driver copies and $::group_buffers group buffers"
+
 # constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -356,46 +475,148 @@ if {[llength $tiles]} {
 }
 
 # macro trees aligned with the registers: delay stages ahead of each macro's buffer until the macro, at its
-# clock pin's arrival plus its own insertion delay, is clocked with the mean of the top's registers at the
-# slow corner
-if {[llength $macro_buffers]} {
-  set tile_insertion 0.0
-  if {[llength $tiles]} {
-    # midway between the view's shortest and longest clock tree paths, so that the tile's registers centre
-    # on the top's mean
-    set library [open [lindex $::env(BLOCK_LIBS_SLOW) 0]]
-    set text [read $library]
-    close $library
-    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> earliest
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latest
-    set tile_insertion [expr {($earliest + $latest) / 2}]
+# clock pin's arrival plus its own insertion delay, is clocked with the mean of the top's registers
+# The register tree carries more wire than the tile trees, whose delay is mostly stages, so a tile aligned at
+# the slow corner comes about 20 ps early at the fast one. Each macro takes the stage count, and then the size
+# of its own buffer, that keeps its registers nearest the mean at the worse corner, counting half the tile's
+# own window.
+proc corner_arrival {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk $corner]} {
+    return ""
   }
-  # A stage first takes a step of 24 ps, about a BUFx4's delay at the slow corner, and later rounds add one
-  # stage where a macro is still early.
+  return [sta::time_sta_ui [dict get $found clk $corner]]
+}
+
+proc view_window {file} {
+  set library [open $file]
+  set text [read $library]
+  close $library
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> earliest
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latest
+  return [list $earliest $latest]
+}
+
+# offsets of a macro from the registers' mean at both corners, early positive
+proc macro_offsets {inst means} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [$inst getName]/clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    set insertion [expr {[[$inst getMaster] getName] eq "ccf_tile" ? [dict get $::tile_insertion $corner] : 0.0}]
+    lappend offsets [expr {[dict get $means $corner] - $insertion - [corner_arrival $pin $corner]}]
+  }
+  return $offsets
+}
+
+# the farthest a macro's registers reach from the mean, at the worse corner, with steps stages added
+proc macro_reach {inst offsets steps} {
+  lassign $offsets slow fast
+  set tile [expr {[[$inst getMaster] getName] eq "ccf_tile"}]
+  set slow_reach [expr {abs($slow - $steps * $::slow_step) + $tile * [dict get $::tile_half_window slow]}]
+  set fast_reach [expr {abs($fast - $steps * $::fast_step) + $tile * [dict get $::tile_half_window fast]}]
+  return [expr {max($slow_reach, $fast_reach)}]
+}
+
+# the delay stage right ahead of a macro's buffer taken out again
+proc remove_stage {buffer} {
+  set input [clock_input $buffer]
+  set net [$input getNet]
+  set stage [net_driver $net]
+  if {$stage eq "" || ![string match *_delay* [$stage getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set upstream [[clock_input $stage] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  return 1
+}
+
+proc register_means {} {
+  return [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+}
+
+if {[llength $macro_buffers]} {
+  # midway between the view's shortest and longest clock tree paths, so that the tile's registers centre
+  # on the top's mean
+  set ::tile_insertion {slow 0.0 fast 0.0}
+  set ::tile_half_window {slow 0.0 fast 0.0}
+  if {[llength $tiles]} {
+    foreach corner {slow fast} {
+      lassign [view_window [lindex $::env(BLOCK_LIBS_[string toupper $corner]) 0]] earliest latest
+      dict set ::tile_insertion $corner [expr {($earliest + $latest) / 2}]
+      dict set ::tile_half_window $corner [expr {($latest - $earliest) / 2}]
+    }
+  }
+
+  # A stage takes about 24 ps at the slow corner, a BUFx4's delay, and scales with the cells to the fast
+  # corner as the tile's own tree does. The first stage of a chain stands at the end of the long wire from
+  # the group buffer and takes up to 20 ps more, so the first round stops two stages short, and later rounds
+  # add or take out one stage at a time where that gains more than 4 ps.
+  set ::slow_step 24.0
+  set ::fast_step 14.4
+  if {[llength $tiles]} {
+    set ::fast_step [expr {$::slow_step * [dict get $::tile_insertion fast] / [dict get $::tile_insertion slow]}]
+  }
   set stages 0
+  set removed 0
   for {set round 0} {$round < 8} {incr round} {
-    set mean [mean_clock_arrival clk slow]
+    set means [register_means]
     set added 0
-    set early_most 0.0
+    set worst 0.0
     foreach item $macro_buffers {
       lassign $item inst buffer
-      set insertion [expr {[[$inst getMaster] getName] eq "ccf_tile" ? $tile_insertion : 0.0}]
-      set early [expr {$mean - $insertion - [slow_arrival [get_pins [$inst getName]/clk]]}]
-      set early_most [expr {max($early_most, $early)}]
-      set count [expr {$round == 0 ? int($early / 24.0) - 1 : ($early > 12.0)}]
+      set offsets [macro_offsets $inst $means]
+      set worst [expr {max($worst, [macro_reach $inst $offsets 0])}]
+      set count 0
+      while {[macro_reach $inst $offsets [expr {$count + 1}]] < [macro_reach $inst $offsets $count]} {
+        incr count
+      }
+      if {$round == 0} {
+        set count [expr {max(0, $count - 2)}]
+      } elseif {$count > 0} {
+        set count [expr {[macro_reach $inst $offsets 1] < [macro_reach $inst $offsets 0] - 4.0}]
+      } elseif {[macro_reach $inst $offsets -1] < [macro_reach $inst $offsets 0] - 4.0 && [remove_stage $buffer]} {
+        incr removed
+        incr added
+      }
       for {set index 0} {$index < $count} {incr index} {
         delay_stage $buffer [incr stages]
         incr added
       }
     }
-    puts [format "cts: macros up to %.1f ps early against %.1f ps, %d stages added" $early_most $mean $added]
+    puts [format "cts: macro registers up to %.1f ps from the registers' mean (%.1f ps slow, %.1f ps fast), %d stages added or removed" \
+      $worst [dict get $means slow] [dict get $means fast] $added]
     if {!$added} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "cts: $stages delay stages in the macro clock trees"
+  puts "cts: [expr {$stages - $removed}] delay stages in the macro clock trees"
+
+  # the last step by the size of each macro's own buffer
+  set means [register_means]
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+  set worst 0.0
+  foreach item $macro_buffers {
+    lassign $item inst buffer
+    set best ""
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set off [macro_reach $inst [macro_offsets $inst $means] 0]
+      if {$best eq "" || $off < $best_off} {
+        set best $size
+        set best_off $off
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    set worst [expr {max($worst, $best_off)}]
+  }
+  puts [format "cts: macro registers within %.1f ps of the registers' mean after sizing their buffers" $worst]
 }
 report_clock_skew
 report_worst_slack -max
@@ -423,5 +644,31 @@ tee -append -file $reports { report_check_types -max_slew -max_capacitance -max_
 tee -append -file $reports { report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end }
 tee -append -file $reports { report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end }
 tee -append -file $reports { report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout cap slew} -digits 1 }
+
+# clock window over the top's and the tiles' registers
+set file [open $reports a]
+lassign [::clock_arrival::measure clk] name pins means
+foreach corner {slow fast} {
+  set latencies [lmap corners [dict values $pins] {sta::time_sta_ui [dict get $corners $corner]}]
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set window {0 0}
+  if {[llength $tiles]} {
+    set window [view_window [lindex $::env(BLOCK_LIBS_[string toupper $corner]) 0]]
+  }
+  foreach inst [concat $tiles $memories] {
+    set arrival [corner_arrival [get_pins [$inst getName]/clk] $corner]
+    set offsets {0 0}
+    if {$inst in $tiles} {
+      set offsets $window
+    }
+    set low [expr {min($low, $arrival + [lindex $offsets 0])}]
+    set high [expr {max($high, $arrival + [lindex $offsets 1])}]
+  }
+  puts $file [format "clk window %s: top registers %.1f to %.1f, mean %.1f; with tiles and memories %.1f to %.1f, spread %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [sta::time_sta_ui [dict get $means $corner]] $low $high [expr {$high - $low}]]
+}
+close $file
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

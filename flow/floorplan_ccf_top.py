@@ -94,9 +94,11 @@ for number in range(1, 8):
     odb.dbObstruction_create(block, tech.findLayer(f"M{number}"), *keepout)
 
 # rows end at the keep-out
+# A row whose top edge meets the keep-out would put its rail half inside the keep-out's obstructions, where
+# the grid cannot reach it, so that row ends at the keep-out too.
 for row in list(block.getRows()):
     box = row.getBBox()
-    if box.yMax() <= keepout[1] or box.xMax() <= keepout[0]:
+    if box.yMax() < keepout[1] or box.xMax() <= keepout[0]:
         continue
     x, y = row.getOrigin()
     site = row.getSite()
