@@ -21,9 +21,14 @@ signoff: signoff-ccf_tile signoff-ccf_top own-checks
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
 OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
-  check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast check-views-tile check-views-top
+  check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast check-views-tile check-views-top \
+  check-mutants
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
+
+# equivalence of the top's surviving mutants on the units that hold them, about 30 minutes
+check-mutants:
+	python3 tests/mutants/run.py --jobs 2
 
 check-xcheck:
 	python3 tests/xcheck.py
