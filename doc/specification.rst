@@ -442,22 +442,73 @@ needs 2 ``hclk`` cycles to see the acknowledge fall.
 Scan
 ----
 
-Full scan uses the kit's SDFH flops, so every reset in the design is
-synchronous. A tile has two chains. The top has ``K`` chains: chains 2t and
-2t+1 pass through a share of the top's own core flops and through tile t's
-chains 0 and 1, and chain ``K`` - 1 holds the ``hclk`` flops. The RTL carries
+Full scan uses the SDFH flops of the kit, so every reset in the design is
+synchronous. A tile has two chains. The top has ``K`` chains. Chains 2t and
+2t+1 pass through tile t's chains 0 and 1 and through a share of the core flops
+of the top, and chain ``K`` - 1 holds the ``hclk`` flops. The RTL carries
 the scan ports, with outputs tied low, and the scan flops and chains are
 inserted after synthesis.
 
-Every flop is replaced by the ``SDFH`` flop of the same drive and threshold
+Every flop is replaced by the SDFH flop of the same drive and threshold
 voltage before global placement, with ``SE`` on ``scan_en``. The chains are
-stitched by location after global placement. A tile's west half forms chain
-0 and its east half chain 1, each in a serpentine over rows 5 um tall. At
-the top the ``clk`` flops are cut into 24 equal shares along one serpentine
-over the die, and share c runs from ``scan_in[c]`` into tile c/2's chain c
-mod 2, whose ``scan_out`` is the top's ``scan_out[c]``. A synchronizer's
-first stage is always followed in its chain by its own second stage, so no
-chain ends on a first stage and a first stage drives no other flop.
+stitched by location after global placement. The west half of a tile forms
+chain 0 and the east half chain 1, each in a serpentine over rows 5 um tall. Each
+SDFH flop has an inverted output only, so the data inverts at every flop of
+a chain.
+
+Regions of the top
+~~~~~~~~~~~~~~~~~~
+
+The chains of the top are ordered inside regions of the floorplan, which are
+found from the placed tiles and the core area. The core outside the tile
+array forms a west, an east, a south and a north strip. The space between two
+tile rows forms a row channel, and the space between two tiles of a row forms
+a column channel. The memories stand inside the west and east strips and do
+not bound a region. A flop belongs to the region that contains its centre, or
+to the closest region where global placement has left it over a tile.
+
+Each region is given a number of chains in proportion to its flops, the
+largest remainders rounded up. A region with fewer flops than half a share is
+given none, and its flops join the closest region that is. Where the flops of a
+region do not match the shares of its chains, the flops closest to the
+junction with a neighbouring region cross over, and a neighbour left short
+takes flops from the next region in turn. The path is chosen so that the
+moved flops travel least, so every flop that changes region crosses one
+junction.
+
+Chain order
+~~~~~~~~~~~
+
+The flops of a region are ordered in a serpentine of bands 5 um deep across
+its long side and cut into consecutive shares, one for each of its
+chains. The shares are assigned to the chains at the least total cost over
+all chains, where the cost of a chain is the sum of the cubed lengths of its
+hops between the scan ports, the tile's scan pins and the two ends of the
+share. The cube makes the longest hops count most. A share is joined either
+ahead of its tile chain, from ``scan_in[c]`` to the tile's ``scan_in``, or
+behind it, from the tile's ``scan_out`` to ``scan_out[c]``, and in the
+direction of lower cost. Where the share is behind, the scan input of the tile is
+driven from ``scan_in[c]`` as in the RTL. A flop that came from a region too small
+for a chain is moved to the place in its own chain where it adds the least
+length.
+
+The ``hclk`` chain is one serpentine over the ``hclk`` flops, turned so that it
+runs from ``scan_in[K-1]`` to ``scan_out[K-1]``.
+
+A synchronizer's first stage is always followed in its chain by its own
+second stage, and a cut between two shares never falls between them. No
+chain therefore ends on a first stage, and a first stage drives no other
+flop.
+
+Chain lengths
+~~~~~~~~~~~~~
+
+With F core flops at the top and tile chains of L0 and L1 flops, every core
+chain holds the whole part of (F + ``N_TILES`` (L0 + L1)) / 2 ``N_TILES``
+flops, tile chain included, or one flop more. The flops left over by the
+division go first to the chains through the longer tile chain, so the shares
+of the top differ by one flop at most. The tile chain lengths are counted from the
+netlist of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -470,13 +521,31 @@ chain ends on a first stage and a first stage drives no other flop.
      - 2,170 and 2,171
    * - ``ccf_top``, ``clk``
      - 24
-     - 191 of the top's own, then 2,170 or 2,171 in the tile
+     - 193 or 194 of the top, 2,364 or 2,365 with the tile chain
    * - ``ccf_top``, ``hclk``
      - 1
-     - 97
+     - 94
 
-Each SDFH flop has an inverted output only, so the data inverts at every
-flop of a chain.
+After global placement of run T4 the core flops fall into four regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - core flops after settling
+     - chains
+   * - west strip
+     - 1,163
+     - 6
+   * - east strip
+     - 1,934
+     - 10
+   * - channel between tile rows 0 and 1
+     - 1,161
+     - 6
+   * - channel between tile rows 1 and 2
+     - 387
+     - 2
 
 Latency
 -------
@@ -550,11 +619,58 @@ The static drop limit of 3% is shared as 1% inside a tile and 2% at the top.
 Clock trees
 -----------
 
-Each level's tree is built on M4 to M6 (tile) or M4 to M7 (top) with LVT
-buffers, and every clock-gate output gets its own subtree. The tile's tree
-reaches its registers 206 to 258 ps after the clock pin at the slow corner,
-which its Liberty views carry as the shortest and longest clock tree paths of
-``clk``.
+Each level's tree is built on M4 and M5 (tile) or M4 to M7 (top) with LVT
+buffers, and every clock-gate output gets its own subtree.
+
+The tile's registers sit behind 52 clock gates, and only one register is
+clocked from the ungated tree. The tree builder treats the gates as sinks of
+its own tree and gives each gate's output a subtree of two to four levels,
+whose insertion delay ranges from about 60 ps (32 registers) to 115 ps (432
+registers) at the slow corner. It balances these subtrees against each other
+only by whole BUFx12 delay buffers ahead of the gates, and a delay buffer is
+often shared by gates of unequal depth. In run T3 the
+registers were therefore clocked over a spread of 74 ps at the slow corner
+and 43 ps at the fast corner, measured between the registers' mean early and
+late arrivals.
+
+After the tree is built, the registers of each gate, and each ungated
+register, form a group, and each group's mean arrival is brought to a target
+at the median group of the tile's registers. A late group takes its clock
+from an earlier buffer up its own chain within 40 um of the gate, and the
+delay buffers left without a load are removed. An early group gets BUFx4
+stages ahead of its gate, about 24 ps each at the slow corner. The size of
+each gate (ICGx1 to ICGx3) and of its last stage then trims the group's mean
+at both corners. Timing repair follows, so that the data paths are repaired
+against the balanced tree.
+
+.. list-table:: Register clock spread of the tile (ps)
+   :header-rows: 1
+
+   * - tree
+     - stage
+     - slow
+     - fast
+   * - tree builder alone (run T3)
+     - clock tree
+     - 73.8
+     - 42.7
+   * - tree builder alone (run T3)
+     - extracted
+     - 74.0
+     - 43.0
+   * - balanced groups, on run T3's placement
+     - clock tree
+     - 27.6
+     - 20.5
+   * - balanced groups, on run T3's placement
+     - global route
+     - 30.4
+     - 23.3
+
+The routed tile of run T5 carries in its Liberty views, as the shortest and
+longest clock tree paths of ``clk`` (rising edge), 215.4 and 255.9 ps at SS,
+159.7 and 191.8 ps at TT, and 128.2 and 155.9 ps at FF. The top's tree
+balances each tile at the midway of these paths.
 
 At the top the tree builder would put the tiles and memories on its macro
 tree, delay every register branch by the tiles' insertion delay and clock
