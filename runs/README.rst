@@ -151,6 +151,66 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 6 router markers; 1,088 in 4 rules on 484 of 2,418 windows
      - 8,099 own cells, die 238,250
      - `Sign-off runs <f_signoff.rst>`_
+   * - T3
+     - ``ccf_tile``
+     - GDS and views at 58%, signals on M2 to M5 (95d0b5c)
+     - -6.8
+     - -7.1
+     - +7.7
+     - 0
+     - 0 router markers
+     - 6,620 cells, 57.6% of 11,495 core
+     - `Tile at 58% on M2 to M5 <t3_tile_58.rst>`_
+   * - F5
+     - ``ccf_tile``
+     - ``signoff run`` on the tile of run T3 (95d0b5c)
+     - -6.8
+     - 
+     - +7.7
+     - 0
+     - 0 beyond a stock block's
+     - die 11,728
+     - `Tile at 58% on M2 to M5 <t3_tile_58.rst>`_
+   * - T4
+     - ``ccf_top``
+     - global route at the 58% outline (9ccd43a), against the tile of T3
+     - -136.4 (func)
+     - -48.9 ns (flow)
+     - -40.3 (flow)
+     - 44
+     - not run
+     - die 224,410
+     - `Top at the 58% outline <t4_top_outline.rst>`_
+   * - T5
+     - ``ccf_tile``
+     - T3's placement, clock tree balanced by groups (8eef812)
+     - +32.6
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers
+     - 6,604 cells, 57.45% of 11,495 core
+     - `Tile at 58% on M2 to M5 <t3_tile_58.rst>`_
+   * - F6
+     - ``ccf_tile``
+     - ``signoff run`` on the tile of run T5
+     - +32.6
+     - 0
+     - +6.5
+     - 0
+     - 0 beyond a stock block's
+     - die 11,728
+     - `Sign-off runs <f_signoff.rst>`_
+   * - T6
+     - ``ccf_top``
+     - T4's placement, clock tree against the tile of T5, global route
+     - -154.1 (func)
+     - -29.4 ns (flow)
+     - -36.2 (flow)
+     - 15
+     - not run
+     - die 224,410
+     - `Top at the 58% outline <t4_top_outline.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
 routed top of run V2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
