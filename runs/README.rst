@@ -173,7 +173,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Tile at 58% on M2 to M5 <t3_tile_58.rst>`_
    * - T4
      - ``ccf_top``
-     - global route at the 58% outline (9ccd43a), against the tile of T3
+     - global route at the 58% outline (9ccd43a and a power grid script not committed), against the tile of T3
      - -136.4 (func)
      - -48.9 ns (flow)
      - -40.3 (flow)
@@ -183,7 +183,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Top at the 58% outline <t4_top_outline.rst>`_
    * - T5
      - ``ccf_tile``
-     - T3's placement, clock tree balanced by groups (8eef812)
+     - T3's placement, clock tree balanced by groups (cfd60dd)
      - +32.6
      - 0
      - +6.5
