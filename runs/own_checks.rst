@@ -56,6 +56,20 @@ Each check that the project writes was run once on a bad input and failed.
      - the placed top's netlist, before the clock tree
      - ``clk latency spreads 767.9 ps over the design, above 100.0 ps`` and
        exit 1
+   * - Liberty views against the layout (``tests/check_views.py``)
+     - a copy of the tile's SS view (run R1) with one hold arc moved by -3 ps
+       and one clock-to-output table by +3 ps; a missing view; a missing
+       netlist folder
+     - both arcs reported outside their tolerance, and exit 1 in each case
+   * - surviving mutants (``tests/mutants/run.py``)
+     - mutation 8's proof against a change that is not equivalent
+       (``row_q != 2'(LAST_ROW)`` at ``rtl/ccf_collect.sv:73``), and each
+       other proof against a caught mutant or a changed window
+     - ``8 collect_output FAIL``, ``MUTANT PROOFS FAIL`` and exit 1
+       (``clu_ready`` differs at step 2); the other proofs fail in 9 to 196 s
+   * - sign-off figures (``tests/signoff_csv.py``)
+     - a report without figures
+     - ``has no setup_slack_ns, hold_slack_ns, die_area_um2`` and exit 1
 
 The bench itself failed with BENCH FAIL on an ``expect.hex`` with one bit
 flipped.

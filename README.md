@@ -17,44 +17,45 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the routed top (run V2, drawn with the commands of
-`make pictures`, `flow/layout_boxes.py` and `flow/layout_image.py`): twelve tiles in three
-rows of four in index order, the calibration SRAMs in the west strip, the
-grid SRAMs in the east strip and the empty keep-out in the northeast corner.
+The picture shows the routed top of run V2, at the outline of its first
+tile (drawn with the commands of `make pictures`, `flow/layout_boxes.py` and
+`flow/layout_image.py`): twelve tiles in three rows of four in index order,
+the calibration SRAMs in the west strip, the grid SRAMs in the east strip and
+the empty keep-out in the northeast corner. The top at the smaller outline
+has not been routed yet.
 
 ## Status
 
-The design is not signed off. The tile passes every sign-off check
-(SIGNOFF PASS, runs F1 and F3): setup +13.5 ps at SS and hold +6.0 ps at FF
-with extracted parasitics in both modes, DRC, LVS by trace, IR drop 0.40%,
-the bench on its final netlist, coverage and mutants. The top has been taken
-through detailed routing (run V2), and a full `signoff run` of it (run F4)
-passes the checks of function, equivalence, crossings, constraints and
-corners. It misses on setup by 83 ps and on hold by 166 ps, since the routed
-top has had no timing repair since its clock tree, on static IR drop (8.6%
-against 2%) at the calibration memories, on clock slew and port skew, on
-1,088 DRC markers of metal width and via enclosure where the supply's
-stacked vias land, and on six router markers between signal nets and those
-vias over the tiles. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The tile is re-implemented at the
+specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5) with
+its clock tree balanced by gate groups (run T5). Its sign-off run F6 passed
+every check but `record`, whose figures came from the earlier tile; the
+figures are now rewritten from F6, and the run that confirms them is F7. The
+top's last full sign-off run is F4, on the routed top of run V2 at the earlier
+outline, and its misses stand in `signoff/pending`. At the 58% outline
+(598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top has been
+taken through global routing (runs T4 and T6): overflow 15 edges against
+4,304 in V2, and -154.1 ps of func setup on global-route parasitics, with no
+timing repair between the clock tree and detailed routing yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +13.5 ps; top -83.0 ps (open) | F3, F4 |
-| hold at FF | WNS >= 0 | tile +6.0 ps; top -165.8 ps (open) | F3, F4 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,496 ps setup, +6.0 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F3, F4 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -83.0 ps (open) | F6, F4 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top -165.8 ps (open) | F6, F4 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F6, F4 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30 (open, the five survivors argued equivalent), 18 of 20 | F3, F4 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 99.7%, 98.9% | F3, F4 |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F6, F4 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F6, bench runs of 43f2ade |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
-| outline | 1.6:1 | 617.1 x 386.1 um (1.598:1) | own check |
-| keep-out | 15% W x 25% H, no cell or signal wire | 92.6 x 96.5 um, no cell and no signal wire inside the routed top | own check |
-| tile utilization | 58% | 53.8% after routing (open) | own check |
-| channels between tiles | at most 10 um | 9.72 to 9.88 um | own check |
-| SLVT share | at most 32% | tile 22.5%, whole design 22.1% | own check |
-| clock skew, top and tiles | 100 ps | 276.6 ps at SS over top and tiles, routed top (open) | own check |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.40%; top 8.64% on VDD, 9.86% on VSS (open) | F3, F4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules on a quarter of its windows and one short (open) | F3, F4 |
+| outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T4 floorplan |
+| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um; no cell or signal wire checked on the routed top of V2 only | T4, own check |
+| tile utilization | 58% | 57.45% after routing | T5, own check |
+| channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
+| SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
+| clock skew, top and tiles | 100 ps | 276.6 ps at SS, routed top of V2 (open); 55.1 ps at SS at T6's clock tree | own check, T6 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 8.64% on VDD, 9.86% on VSS (open) | F6, F4 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules and one short (open) | F6, F4 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -96,8 +97,11 @@ several hours.
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
-| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | fail: tile utilization 53.8%; every other target passes on the routed top (run V2) |
+| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
 | flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top (run V2): setup -118.0 ps, hold -165.7 ps, stall -20.6 ps; shift setup passes |
 | clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top (run V2): 276.6 ps at SS, 228.3 ps at FF |
+
+| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner and on the top of V2 at SS and TT; fail at FF on the top's falling-edge clock tree path (214.5 ps in the view, 341.7 ps in the layout), which no register uses |
+| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
