@@ -201,6 +201,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 beyond a stock block's
      - die 11,728
      - `Sign-off runs <f_signoff.rst>`_
+   * - F7
+     - ``ccf_tile``
+     - ``signoff run`` on the tile of run T5, record from F6 (SIGNOFF PASS)
+     - +32.6
+     - 0
+     - +6.5
+     - 0
+     - 0 beyond a stock block's
+     - die 11,728
+     - `Sign-off runs <f_signoff.rst>`_
    * - T6
      - ``ccf_top``
      - T4's placement, clock tree against the tile of T5, global route

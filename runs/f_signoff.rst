@@ -107,3 +107,41 @@ constrained, exceptions and record were removed after the run, and the
 run's figures were written to ``runs/signoff.csv``. The top's power in the
 workload is 82.3 mW with the twelve tiles. No timing repair ran after the clock tree, so the slack, clock and
 electrical figures are those of the tree and the route alone.
+
+F5 to F7: the tile at 58%
+-------------------------
+
+``signoff run signoff/ccf_tile.toml -j 4`` on the tile of run T3 (run F5)
+failed ``slack`` (setup -6.8 ps at SS) and ``record``. On the tile of run T5
+(commit cfd60dd), run F6 failed only ``record``, whose figures were those of
+F3. ``runs/signoff.csv`` was then rewritten from F6's report by
+``tests/signoff_csv.py``, and run F7 on the same tile ended with ``SIGNOFF
+PASS ccf_tile: 27 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F7
+   * - setup slack, func at SS, TT, FF (ps)
+     - +32.6, +182.7, +260.6
+   * - hold slack, func at FF, TT, SS (ps)
+     - +6.5, +13.9, +24.4
+   * - setup slack, shift at SS (ps)
+     - +5,478.1
+   * - clock latency at SS, skew, port skew (ps)
+     - 255.3, 28.4, 7.9
+   * - clock-pin slew (ps)
+     - 25.4
+   * - power in the workload (mW)
+     - 1.51, of which clock 0.80 and leakage 0.21
+   * - static IR drop
+     - 0.18% (1.3 mV)
+   * - utilization of the core
+     - 57.4%
+   * - router markers, DRC beyond a stock block's
+     - 0, 0
+   * - mutants (all, control)
+     - 93.3%, 95.0%
+   * - coverage (lines, branches)
+     - 100%, 100%

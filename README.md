@@ -28,9 +28,8 @@ has not been routed yet.
 
 The design is not signed off. The tile is re-implemented at the
 specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5) with
-its clock tree balanced by gate groups (run T5). Its sign-off run F6 passed
-every check but `record`, whose figures came from the earlier tile; the
-figures are now rewritten from F6, and the run that confirms them is F7. The
+its clock tree balanced by gate groups (run T5), and passes every sign-off
+check (`SIGNOFF PASS`, run F7). The
 top's last full sign-off run is F4, on the routed top of run V2 at the earlier
 outline, and its misses stand in `signoff/pending`. At the 58% outline
 (598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top has been
@@ -40,12 +39,12 @@ timing repair between the clock tree and detailed routing yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -83.0 ps (open) | F6, F4 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top -165.8 ps (open) | F6, F4 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F6, F4 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -83.0 ps (open) | F7, F4 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top -165.8 ps (open) | F7, F4 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F7, F4 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F6, F4 |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F4 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F6, bench runs of 43f2ade |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T4 floorplan |
@@ -54,8 +53,8 @@ timing repair between the clock tree and detailed routing yet.
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
 | clock skew, top and tiles | 100 ps | 276.6 ps at SS, routed top of V2 (open); 55.1 ps at SS at T6's clock tree | own check, T6 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 8.64% on VDD, 9.86% on VSS (open) | F6, F4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules and one short (open) | F6, F4 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 8.64% on VDD, 9.86% on VSS (open) | F7, F4 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules and one short (open) | F7, F4 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
