@@ -226,4 +226,4 @@ The picture ``ccf_top_layout.png`` was drawn with the commands of ``make picture
 routed top of run V2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
-routed tile of run R1.
+routed tile of run T5.

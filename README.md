@@ -45,7 +45,7 @@ timing repair between the clock tree and detailed routing yet.
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
 | mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F4 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F6, bench runs of 43f2ade |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, bench runs of 43f2ade |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T4 floorplan |
 | keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um; no cell or signal wire checked on the routed top of V2 only | T4, own check |
