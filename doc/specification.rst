@@ -609,12 +609,64 @@ Power grid
 ----------
 
 The tile has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch and
-M6 straps 0.288 um wide at a 5.4 um pitch, which are its supply pins. The top
-has the same rails and M5 straps in its strips, M8 straps 1.6 um wide at a
-20 um pitch and M9 straps 1.6 um wide at a 40 um pitch, which are the top's
-supply pins. The M9 straps reach each tile's M6 straps through stacked vias,
-and the memories' M4 supply pins are joined from the M5 straps above them.
-The static drop limit of 3% is shared as 1% inside a tile and 2% at the top.
+M6 straps 0.288 um wide at a 5.4 um pitch, which are its supply pins. The
+top's grid is sized from the current of each region. In run F4 the top drew
+82.3 mW at TT, 117.6 mA on each supply net, of which the twelve memories
+took 53.5 mW (65%) from about 1% of the die, the tiles 18.7 mW and the top's
+own cells 10.1 mW. The static drop limit of 3% is shared as 1% inside a tile
+and 2% (14 mV on each net) at the top, counted from the top's M9 straps,
+which are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - rows
+     - rails of the standard-cell rows
+   * - M5
+     - 0.12
+     - 2.7
+     - strips and channels
+   * - M5
+     - 0.408
+     - 1.2
+     - over the memories, across every M4 supply pin
+   * - M6
+     - 0.288
+     - 10.8 (2.16 over the memories)
+     - strips, channels and memories
+   * - M7
+     - 0.288
+     - 10.8 (1.6 and 0.544 um wide over the memories)
+     - strips, channels and memories
+   * - M7
+     - 0.288
+     - a third of the tile width
+     - over the tiles, down to the tile's M6 straps
+   * - M8
+     - 1.6
+     - the calibration memories' pitch (10.8)
+     - everywhere, one pair across the middle of each calibration memory
+   * - M9
+     - 1.6
+     - about 40, a whole division of the span between the memory columns
+     - everywhere, as supply pins
+
+The M1 and M2 rails have 27.9 ohm/um together, and a rail end fed from one
+side loses about 3.8 mV under a BUFx16f at 2.7 um from its M5 strap, which
+sets the M5 pitch in the strips and channels. In run F4 the memories' current
+reached their M4 pins only through the strips' 0.12 um M5 straps from M8
+crossings 20 um apart, and the drop at the calibration memories was 60 mV
+(8.64%). Every strap is placed from the floorplan that the database holds.
+The core straps are kept out of the tiles on M5 and M6 while the grid is
+built, so that the tiles' free M6 tracks stay open to the top's signals, and
+the vias between M6 and M7 and between M8 and M9 are given cut pitches of
+78 and 114 nm, which the deck's spacing rules require.
 
 Clock trees
 -----------
