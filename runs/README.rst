@@ -213,17 +213,18 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Sign-off runs <f_signoff.rst>`_
    * - T6
      - ``ccf_top``
-     - T4's placement, clock tree against the tile of T5, global route
+     - T4's placement, clock tree against the tile of T5, routed; figures at
+       global route, and -124.1 and -39.5 in the flow's mode extracted
      - -154.1 (func)
      - -29.4 ns (flow)
      - -36.2 (flow)
      - 15
-     - not run
+     - 0 router markers after 4 passes
      - die 224,410
      - `Top at the 58% outline <t4_top_outline.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
-routed top of run V2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+routed top of run T6. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

@@ -17,12 +17,11 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the routed top of run V2, at the outline of its first
-tile (drawn with the commands of `make pictures`, `flow/layout_boxes.py` and
+The picture shows the routed top of run T6 at the 58% outline (drawn with
+the commands of `make pictures`, `flow/layout_boxes.py` and
 `flow/layout_image.py`): twelve tiles in three rows of four in index order,
 the calibration SRAMs in the west strip, the grid SRAMs in the east strip and
-the empty keep-out in the northeast corner. The top at the smaller outline
-has not been routed yet.
+the empty keep-out in the northeast corner.
 
 ## Status
 
@@ -32,10 +31,11 @@ its clock tree balanced by gate groups (run T5), and passes every sign-off
 check (`SIGNOFF PASS`, run F7). The
 top's last full sign-off run is F4, on the routed top of run V2 at the earlier
 outline, and its misses stand in `signoff/pending`. At the 58% outline
-(598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top has been
-taken through global routing (runs T4 and T6): overflow 15 edges against
-4,304 in V2, and -154.1 ps of func setup on global-route parasitics, with no
-timing repair between the clock tree and detailed routing yet.
+(598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top of run
+T6 routed with no router marker after four passes (V2 kept six after 64),
+with global-route overflow of 15 edges against 4,304. It has had no timing
+repair since its clock tree: the flow's extracted figures are -124.1 ps setup
+and -39.5 ps hold in its own mode. Its sign-off run is F8.
 
 | target | required | measured | run |
 |---|---|---|---|
