@@ -145,3 +145,61 @@ PASS ccf_tile: 27 passed``.
      - 93.3%, 95.0%
    * - coverage (lines, branches)
      - 100%, 100%
+
+F8: the top at the 58% outline
+-------------------------------
+
+``signoff run`` on the routed top of run T6, with a copy of
+``signoff/ccf_top.toml`` whose ``[files]`` name T6's netlist, database and
+GDS (``build/exp/t6_signoff.toml``, not committed), and the tile of run T5.
+Against F4 on the routed top of V2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F4 (V2)
+     - F8 (T6)
+   * - slack, setup func SS
+     - -83.0 ps, 81 endpoints
+     - -94.3 ps, 76 endpoints (``u_calibrate/valid_q[5]`` to the column 3
+       broadcast data gate's ENA)
+   * - slack, hold func FF
+     - -165.8 ps, 426 endpoints
+     - -32.4 ps, 201 endpoints (SS -39.5 ps, ``u_regs/command_wdata[3]``
+       to a collector register's SI)
+   * - slack, hold shift
+     - -165.8 ps
+     - -71.6 ps at SS (``rst_n`` to ``u_core_reset_sync/stage1``)
+   * - clocks (port skew, clock-pin slew)
+     - fail, 172 ps and 201.6 ps
+     - pass
+   * - electrical
+     - 380 slew pins, 4 capacitance
+     - 62 slew pins at SS, worst 668 ps on the ENA of a clock gate's copy
+       (``clone_1_u_collect/u_control_gate``)
+   * - ir
+     - fail, 8.64% and 9.86%
+     - pass
+   * - routing, lvs
+     - 6 router markers, one short
+     - pass
+   * - macros
+     - pass
+     - fail: the tile's LEF differs from the one the layout was made with
+       (T6 kept T4's floorplan, made with the tile of T3)
+   * - power, grid, equiv, rtl, crossings, gatesim, bench
+     - pass
+     - pass
+
+The slew misses come from the clock-tree stage's leaf split, which copies a
+clock gate to serve registers away from it and joins the copy's ENA and SE to
+the original's nets without buffering them. The ``macros`` miss belongs to
+the experiment, which reused T4's placement; a run from the floorplan reads
+the tile's present LEF.
+
+Own checks on T6, with each tile's SPEF by instance: ``clk`` latency spreads
+172.1 ps at SS and 105.0 ps at FF over the top's and the tiles' registers
+(V2: 276.6 and 228.3); each tile's own registers spread 28.4 ps at SS. Flat
+setup at SS in func is -94.3 ps (95 endpoints), and the stall reaches the
+tiles' clock-gate enables with -34.6 ps (V2: -20.6).
