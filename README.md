@@ -33,15 +33,17 @@ top's last full sign-off run is F4, on the routed top of run V2 at the earlier
 outline, and its misses stand in `signoff/pending`. At the 58% outline
 (598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top of run
 T6 routed with no router marker after four passes (V2 kept six after 64),
-with global-route overflow of 15 edges against 4,304. It has had no timing
-repair since its clock tree: the flow's extracted figures are -124.1 ps setup
-and -39.5 ps hold in its own mode. Its sign-off run is F8.
+with global-route overflow of 15 edges against 4,304. Its sign-off run F8
+passes clocks (port skew and clock-pin slew), IR drop, routing, LVS by trace,
+power, equivalence and the gate-level bench, and misses on setup (-94.3 ps)
+and hold (-39.5 ps), since it has had no timing repair after its clock tree,
+and on 62 slew pins. Every miss stands in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -83.0 ps (open) | F7, F4 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top -165.8 ps (open) | F7, F4 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +386.3 ps setup, -165.8 ps hold (open) | F7, F4 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -94.3 ps (open) | F7, F8 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top -32.4 ps (open; -39.5 ps at SS) | F7, F8 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top -71.6 ps hold at SS (open) | F7, F8 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
 | mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F4 |
@@ -52,9 +54,9 @@ and -39.5 ps hold in its own mode. Its sign-off run is F8.
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
-| clock skew, top and tiles | 100 ps | 276.6 ps at SS, routed top of V2 (open); 55.1 ps at SS at T6's clock tree | own check, T6 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 8.64% on VDD, 9.86% on VSS (open) | F7, F4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top 1,088 DRC markers in 4 rules and one short (open) | F7, F4 |
+| clock skew, top and tiles | 100 ps | 172.1 ps at SS, 105.0 ps at FF on the routed top of T6 (open); port skew and clock-pin slew pass | own check, F8 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top within 2% (pass) | F7, F8 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top LVS by trace and routing clean, DRC of T6 not read yet (F4: 1,088 markers at the old grid's via stacks) | F7, F8, F4 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -97,8 +99,8 @@ several hours.
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
 | layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top (run V2): setup -118.0 ps, hold -165.7 ps, stall -20.6 ps; shift setup passes |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top (run V2): 276.6 ps at SS, 228.3 ps at FF |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top of T6: setup -94.3 ps, stall -34.6 ps (V2: -118.0, hold -165.7, stall -20.6) |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top of T6: 172.1 ps at SS, 105.0 ps at FF (V2: 276.6, 228.3) |
 
 | Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner and on the top of V2 at SS and TT; fail at FF on the top's falling-edge clock tree path (214.5 ps in the view, 341.7 ps in the layout), which no register uses |
 | surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
