@@ -202,4 +202,4 @@ Own checks on T6, with each tile's SPEF by instance: ``clk`` latency spreads
 172.1 ps at SS and 105.0 ps at FF over the top's and the tiles' registers
 (V2: 276.6 and 228.3); each tile's own registers spread 28.4 ps at SS. Flat
 setup at SS in func is -94.3 ps (95 endpoints), and the stall reaches the
-tiles' clock-gate enables with -34.6 ps (V2: -20.6).
+tiles' clock-gate enables with -34.6 ps (V2: -20.6). Hold at FF is -32.4 ps (216 endpoints).
