@@ -146,6 +146,26 @@ V2 had stood at six markers against the supply's via stacks after 64 passes.
 On the flow's extracted parasitics, in its own mode, T6 has -124.1 ps of
 setup and -39.5 ps of hold; no timing repair has run since the clock tree.
 
+Power grid
+----------
+
+The grid of run F4 left DRC markers where its stacked vias landed. A stacked
+via leaves, on each layer that it passes, a pad as large as the overlap of its
+end layers: the M5-to-M8 stacks left M6 pads 1.5 um tall and the M9-to-tile-M6
+stacks M7 pads 1.6 um wide, both over the 640 nm of M6.W.2 and M7.W.2, and the
+M7 pads of the M5-to-M8 stacks were only as wide as their V7 cuts
+(V7.M7.EN.1). The six router markers of V2 stood in every pass from the 10th
+to the 60th: the pad columns closed 151 of the 1,749 M7 tracks across a tile,
+over tile pins such as tile 5's ``stall`` at x 214.18 um. The new grid
+(specification, section Power grid) joins only neighbouring layers that
+each carry a strap of legal width, apart from the rails' vias to M5.
+
+On F4's routed database with its supply wiring replaced by the new grid,
+``signoff run --only ir`` read 0.56% on each net, and ``--only drc`` on the
+same placement with the routing removed found no marker beyond a stock
+block's, on the same 484 windows. On the top of run T6, sign-off run F8
+passes ``ir`` and ``routing``.
+
 Not run
 -------
 
