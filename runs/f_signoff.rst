@@ -149,7 +149,8 @@ PASS ccf_tile: 27 passed``.
 F8: the top at the 58% outline
 -------------------------------
 
-``signoff run`` on the routed top of run T6, with a copy of
+``signoff run`` on the routed top of run T6 ended with ``SIGNOFF FAIL``, 25
+checks passed. It ran with a copy of
 ``signoff/ccf_top.toml`` whose ``[files]`` name T6's netlist, database and
 GDS (``build/exp/t6_signoff.toml``, not committed), and the tile of run T5.
 Against F4 on the routed top of V2:
@@ -180,7 +181,7 @@ Against F4 on the routed top of V2:
        (``clone_1_u_collect/u_control_gate``)
    * - ir
      - fail, 8.64% and 9.86%
-     - pass
+     - pass, 0.51% (3.6 mV)
    * - routing, lvs
      - 6 router markers, one short
      - pass
@@ -188,9 +189,22 @@ Against F4 on the routed top of V2:
      - pass
      - fail: the tile's LEF differs from the one the layout was made with
        (T6 kept T4's floorplan, made with the tile of T3)
+   * - drc
+     - fail, 1,088 markers in 4 rules on 484 windows
+     - pass, on 456 of the die's 2,280 windows
+   * - goals (die area at most 224,800 um2)
+     - not set
+     - pass, 224,409 um2
    * - power, grid, equiv, rtl, crossings, gatesim, bench
      - pass
      - pass
+   * - mutants
+     - open (tool: row)
+     - fail, as in F4; the copy of the configuration has no pending rows
+   * - record
+     - pass
+     - fail against F4's figures; ``runs/signoff.csv`` was then rewritten
+       from F8's report
 
 The slew misses come from the clock-tree stage's leaf split, which copies a
 clock gate to serve registers away from it and joins the copy's ENA and SE to
