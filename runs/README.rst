@@ -222,6 +222,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers after 4 passes
      - die 224,410
      - `Top at the 58% outline <t4_top_outline.rst>`_
+   * - F8
+     - ``ccf_top``
+     - ``signoff run`` on the routed top of run T6 (copy of the configuration naming T6's files)
+     - -94.3
+     - -2.82 ns (76 endpoints)
+     - -39.5 at SS, -32.4 at FF
+     - 15
+     - 0 router markers; 0 DRC beyond a stock block's on 456 of 2,280 windows
+     - die 224,409
+     - `Sign-off runs <f_signoff.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
 routed top of run T6. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
