@@ -48,8 +48,10 @@ export CLOCK_LAYERS := M4-M7
 export MAX_WIRE_LENGTH := 150
 
 # clock tree and routing
-export HOLD_MARGIN := 5
+export HOLD_MARGIN := 20
+export SETUP_MARGIN := 30
 export ROUTE_ADJUSTMENT := 0.3
 export ROUTE_ALLOW_CONGESTION := 10
 export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl
+export ROUTE_DETAIL_SCRIPT := flow/route_top_detail.tcl

@@ -245,6 +245,17 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# test controls as buffer trees
+# The placement's repair strings the scan enable through chains of buffers across the die, and the gate
+# copies above join their enables to the original nets, so the controls get trees by place and every other
+# net its repair again.
+source flow/high_fanout.tcl
+buffer_tree scan_en BUFx4_ASAP7_75t_L 24
+buffer_tree test_mode BUFx4_ASAP7_75t_L 24
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+detailed_placement
+estimate_parasitics -placement
+
 # clock arrival midway between early and late at the slow corner, as the registers' mean counts it
 proc slow_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -625,7 +636,11 @@ report_worst_slack -min
 # timing repair at both corners
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# A scan enable group that joins a far pin (a tile's scan_en, the reset synchronizer) still had 360 ps of
+# slew after the gate rounds, so the nets are repaired once more.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -124,10 +124,12 @@ $(BUILD)/5_place/$(DESIGN).odb: $(BUILD)/5_place/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/4_global/$(DESIGN).odb $(OPENROAD) flow/place.tcl -log $(@D)/place.log
 
 # clock tree and repair at both corners
-CTS_SETTINGS := SLOW_LIBS FAST_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE HOLD_MARGIN BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE HOLD_MARGIN BLOCK_LIBS_SLOW BLOCK_LIBS_FAST \
+  $(if $(SETUP_MARGIN),SETUP_MARGIN MAX_WIRE_LENGTH)
 CTS_SCRIPT ?= flow/cts.tcl
-$(BUILD)/7_cts/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) $(CTS_SCRIPT) flow/load.tcl $(BLOCK_LIBS_SLOW) \
-  $(BLOCK_LIBS_FAST) FORCE
+CTS_HELPERS := $(if $(filter flow/cts_top.tcl,$(CTS_SCRIPT)),flow/high_fanout.tcl)
+$(BUILD)/7_cts/inputs.sha: $(BUILD)/5_place/$(DESIGN).odb $(SDC_FILE) $(CTS_SCRIPT) $(CTS_HELPERS) flow/load.tcl \
+  $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
@@ -138,12 +140,16 @@ $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH) \
   $(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION)
 ROUTE_SCRIPT ?= flow/route.tcl
-$(BUILD)/8_route/inputs.sha: $(BUILD)/7_cts/$(DESIGN).odb $(SDC_FILE) $(ROUTE_SCRIPT) flow/load.tcl FORCE
+# A level with a detail script routes globally in one session and repairs and routes in detail in another.
+$(BUILD)/8_route/inputs.sha: $(BUILD)/7_cts/$(DESIGN).odb $(SDC_FILE) $(ROUTE_SCRIPT) $(ROUTE_DETAIL_SCRIPT) flow/load.tcl \
+  FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/7_cts/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) $(ROUTE_SCRIPT) -log $(@D)/route.log
+	$(if $(ROUTE_DETAIL_SCRIPT),STAGE_DIR=$(@D) INPUT_DB=$(@D)/$(DESIGN)_grt.odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) $(ROUTE_DETAIL_SCRIPT) -log $(@D)/route_detail.log)
 
 # extraction, netlist and DEF
 $(BUILD)/9_final/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE

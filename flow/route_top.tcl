@@ -19,30 +19,8 @@ set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_
 global_route {*}$congestion_args -resistance_aware -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
   -verbose
 
-# Timing is repaired after detailed routing, on extracted parasitics (flow/eco_top.tcl). Repair here on
-# global-route parasitics reroutes each changed net at once, and ran for over 30 minutes without a pass.
 estimate_parasitics -global_routing
 tee -file $reports { report_worst_slack -max -digits 1 }
 tee -append -file $reports { report_worst_slack -min -digits 1 }
 tee -append -file $reports { report_tns -digits 1 }
-set_case_analysis 0 [get_ports scan_en]
-tee -append -file $reports { report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end }
-unset_case_analysis [get_ports scan_en]
 write_db $::env(STAGE_DIR)/$::env(DESIGN)_grt.odb
-
-# antennas, then detailed routing
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10
-if {[repair_antennas -ratio_margin 30]} {
-  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
-}
-tee -append -file $reports { check_antennas }
-write_db $::env(STAGE_DIR)/$::env(DESIGN)_drt.odb
-
-# filler
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

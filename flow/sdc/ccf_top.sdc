@@ -30,7 +30,10 @@ if {$mode eq "flow"} {
   # The flow's own mode leaves both controls free, so that repair sizes their nets and both the functional
   # and the scan paths are timed. Each sign-off mode holds them static by case analysis, so test_mode's own
   # paths through the reset bypass are not timed here, and scan_en counts from the edge (below).
+  # The scan enable's paths into the hclk flops would count the core clock's latency against a bound that
+  # ignores it, so they are left out.
   set_false_path -from [get_ports test_mode]
+  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 } elseif {$mode in {func view}} {
   # functional mode: clock gates follow their enables and every reset passes its synchronizer
   set_case_analysis 0 [get_ports scan_en]
@@ -89,7 +92,12 @@ if {$timing eq "func"} {
   # The core reset is asynchronous to clk and enters a two-flop synchronizer, so only its delay to that
   # synchronizer is bounded, to one core period, and hold has no meaning.
   set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  if {$mode eq "flow"} {
+    # Shift mode times the reset's hold from the port into the synchronizer, so the flow's mode repairs it.
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+  } else {
+    set_false_path -hold -from [get_ports rst_n]
+  }
 } else {
   set_input_delay {*}$core -max $test_budget [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
