@@ -70,3 +70,9 @@ check-skew-$(1): ccf_top-final
 	  sta -no_splash -exit tests/clock_skew.tcl
 endef
 $(foreach corner,slow fast,$(eval $(call skew_check,$(corner))))
+
+# power by unit from the workload that make signoff leaves for each level
+.PHONY: power-units
+power-units:
+	python3 tests/unit_power.py --config signoff/ccf_tile.toml build/signoff/ccf_tile/power
+	python3 tests/unit_power.py --config signoff/ccf_top.toml --tile build/signoff/ccf_tile/power build/signoff/ccf_top/power

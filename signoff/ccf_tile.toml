@@ -54,3 +54,8 @@ reason = "the flow swaps every flop for its scan twin before placement and stitc
 synth = "build/ccf_tile/1_synth/ccf_tile.v"
 odb = "build/ccf_tile/8_route/ccf_tile.odb"
 gds = "build/ccf_tile/9_final/ccf_tile.gds"
+
+# power over the sustained stream of the workload run, from its first accepted beat to its last
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -283,6 +283,8 @@ module ccf_top_tb;
   int beats_accepted = 0;
   longint first_beat_cycle = -1;
   longint last_beat_cycle = -1;
+  realtime first_beat_time = -1;
+  realtime last_beat_time = -1;
   longint latency_queue[$];
   int streak = 0;
   int longest_streak = 0;
@@ -518,8 +520,11 @@ module ccf_top_tb;
     logic measured;
     input_framing = next_framing(input_framing, beat.last, starts, ends, error, measured);
     beats_accepted++;
-    if (first_beat_cycle < 0)
+    if (first_beat_cycle < 0) begin
       first_beat_cycle = at;
+      first_beat_time = $realtime;
+    end
+    last_beat_time = $realtime;
     streak = at == last_beat_cycle + 1 ? streak + 1 : 1;
     if (streak > longest_streak)
       longest_streak = streak;
@@ -1196,6 +1201,9 @@ module ccf_top_tb;
     wait_output_drained();
     rate = int'((longint'(beats_accepted) * 1000) / (last_beat_cycle - first_beat_cycle + 1));
     $display("FIGURE input_beats_per_kcycle %0d", rate);
+    // the stream's window, over which power is taken
+    $display("FIGURE stream_start_ns %0d", longint'(first_beat_time));
+    $display("FIGURE stream_end_ns %0d", longint'(last_beat_time));
     if (rate < 1000)
       fail($sformatf("%0d beats in %0d cycles, one beat per cycle is required", beats_accepted, last_beat_cycle - first_beat_cycle + 1));
     $display("longest run of beats in consecutive cycles: %0d", longest_streak);
