@@ -57,9 +57,10 @@ proc buffer_tree {net_name buffer fanout} {
         set iterm [lindex $load 0]
         get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       }]
+      # insert_buffer appends the same number to both names, so they need different stems
       set name ${net_name}_tree${level}_$index
       insert_buffer -buffer_cell $buffer -net $net_name -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name $name
+        -buffer_name ${name}_buffer -net_name ${name}_net
       incr index
     }
     puts "buffer_tree: $net_name level $level, $index buffers over [llength $loads] loads"
