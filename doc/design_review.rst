@@ -4,7 +4,10 @@ Khiva-CCF design review
 The plan was reviewed against the requirements before design work, and a
 second reading of the plan added six cases (D1 to D6). Cases L1 to L3 came
 from the layout of both levels and changed the architecture in the same way,
-so they are kept here too. Each row gives the
+so they are kept here too. Cases C1 to C8 came from timing closure of the
+top, and cases V1 to V9 from a review of the changed layer plan, power grid
+and clock structure against the requirements, read on the routed top of run
+T8. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -239,3 +242,135 @@ Findings
      - The table word is registered beside the memories, and a table
        access takes one more core cycle.
      - ``test=ahb`` (table reads), top timing.
+   * - C1
+     - The flow's own mode timed scan_en into the hclk flops against a bound
+       that ignores clock latency while the port's budget counts the core
+       clock's mean latency (-516 ps), and left the core reset's hold into
+       its synchronizer untimed, so repair after the tree spent itself on
+       paths that neither sign-off mode has and missed one that shift mode
+       has (-71.6 ps in run F8).
+     - serious
+     - The flow's mode leaves out scan_en to hclk and times the reset's
+       hold from the port as shift mode does.
+     - Run T8: shift hold at the synchronizer met in run F9.
+   * - C2
+     - The leaf split copies a clock gate and joins the copy's ENA and SE to
+       the original's nets unbuffered (668 ps of slew in run F8).
+     - serious
+     - The top's nets are repaired again after the split, and scan_en and
+       test_mode get buffer trees by place.
+     - Run F9: 12 pins over 320 ps, none on a gate's ENA or SE (open, see
+       V4).
+   * - C3
+     - insert_buffer gives a buffer and its new net the same name, so the
+       netlist of the scan enable tree cannot be read and its nets lose
+       their parasitics.
+     - serious
+     - The buffer tree names the two with different stems.
+     - Run F9 (rtl, structure, equiv and parasitics pass on run T8, whose
+       210 nets were renamed once).
+   * - C4
+     - Repair on global-route parasitics in the session of the full global
+       route had not ended after 20 minutes.
+     - moderate
+     - The repair runs in a session of its own from the written database
+       (four minutes).
+     - Run T8, route stage.
+   * - C5
+     - The calibration logic of lane 3 of channel 0 stands in the channels
+       beside the first tile column, 120 um from its level registers, and
+       its multiplier paths missed by 177.7 ps at global route.
+     - serious
+     - Repair at global route buffers the long nets (-5.4 ps there). The
+       placement itself is unchanged.
+     - Run F9 (no multiplier path among the setup misses); open as a
+       floorplan matter.
+   * - C6
+     - The top's FF view held the arrival at a tile's clock pin as its
+       falling clock tree minimum, without the tile's own tree (127.2 ps).
+     - moderate
+     - The views' tree arcs are rewritten from the clock latency with the
+       blocks' own trees.
+     - ``make check-views-top`` on the top's hand-off build.
+   * - C7
+     - Power was averaged over the whole workload run, of whose 40,896
+       cycles the beats fill 6,144.
+     - moderate
+     - The workload prints its stream's window and power is taken over it.
+     - Runs F9 and W1 (power).
+   * - C8
+     - Clock gates are clocked early in the tree, so paths into their
+       enables lose up to 330 ps (run F8).
+     - serious
+     - Repair after the tree and at global route, with the gate copies
+       buffered, takes most of them. Two remain.
+     - Run F9: u_collect/u_out_gate -45.8 ps and calibration gate 4
+       -8.7 ps among 25 misses (76 in run F8); open, see V3.
+   * - V1
+     - The macro trees are aligned on placement estimates, and after
+       routing the tiles' and memories' clock pins came 30 to 120 ps early
+       (grid memory 0 at 514.5 ps against a register mean of 648.7 ps at
+       SS), so setup from stall_east_q to the grid memories' addresses
+       misses by 96.4 ps and the flat clock spread is 159 ps at SS.
+     - serious
+     - The stages are counted again on global-route parasitics, which give
+       about half of the difference. The rest needs a count on extracted
+       parasitics after routing.
+     - Run F9 (open); run T9 carries the recount.
+   * - V2
+     - The register target is the 90th percentile of the leaves, the tree
+       builder adds delay buffers between gated and free branches, and the
+       macro root hangs on the clock port, so the insertion delay is large
+       and the macro paths share only the port, with no reconvergence
+       credit against derate (about 56 ps on the stall to tile 11).
+     - serious
+     - Open.
+     - Run F9 (setup into tile 11's stall passes there, flat -36.5 ps).
+   * - V3
+     - Balancing stages are added below the clock gates, so a gate is
+       clocked up to 343 ps ahead of its registers (broadcast column 0's
+       data gate).
+     - serious
+     - Open. Stages shared by a gate's registers belong ahead of its clock
+       pin.
+     - Run F9.
+   * - V4
+     - No repair follows detailed routing, and 12 pins exceed 320 ps of
+       slew and one 23.04 fF of load at SS.
+     - moderate
+     - Repair at global route takes 20% margins. A post-route stage is
+       open.
+     - Run F9 (open).
+   * - V5
+     - Clock gates on long leaf nets see up to 87.8 ps of clock slew at TT
+       (u_regs/u_command_gate), since the leaf split counts only register
+       clock pins.
+     - moderate
+     - Open.
+     - Run F9: sign-off's clock slew items pass, so its limit does not
+       reach these pins.
+   * - V6
+     - Setup repair after the tree timed scan_en paths that exist in
+       neither sign-off mode.
+     - minor
+     - It holds scan_en low, as the route's repair does.
+     - Run T9.
+   * - V7
+     - The specification aligns the macros at the slow corner, while the
+       clock stage takes the worse of SS and FF with half the tile's window.
+     - minor
+     - The specification states the rule that the stage uses.
+     - Specification, Clock trees.
+   * - V8
+     - Only the M5 pitch of the top's grid is derived. The M6 to M9 straps
+       and the memory straps have no derivation against their share.
+     - minor
+     - Open.
+     - Run F9 (IR drop).
+   * - V9
+     - No level times the tile under the top's M6 and M7 wires, so their
+       coupling to the tile's clock tree is counted by neither level.
+     - minor
+     - Open. One tile extracted with the top's shapes over it would show
+       it.
+     - Not run.
