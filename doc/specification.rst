@@ -668,6 +668,94 @@ built, so that the tiles' free M6 tracks stay open to the top's signals, and
 the vias between M6 and M7 and between M8 and M9 are given cut pitches of
 78 and 114 nm, which the deck's spacing rules require.
 
+Power
+-----
+
+Power is taken from the sustained workload (``test=workload``), which streams
+128 frames of 48 beats with one beat in every cycle. The workload prints the
+times of its first and last accepted beat (``stream_start_ns`` and
+``stream_end_ns``), and ``signoff run`` averages power over that window, from
+32,234 to 38,014 ns. Its power check simulates the final netlist without cell
+delays at the signed-off periods and applies the activity to the routed
+layout with extracted parasitics, and every pin is annotated at both levels.
+The tile's activity is that of tile 0 in the top's testbench. At the top each
+tile counts with the tile's own total, and each memory with its Liberty view
+plus 1.2 mW (64x28) or 2.0 mW (256x32). The Liberty view is the kit's
+abstract memory model at one typical condition, so the memory rows are
+estimates. The clock tree row holds the tree's buffers, and clock gates count
+with their units. ``make power-units`` sums sign-off's per-instance power by
+unit.
+
+.. list-table:: Power at TT over the stream (mW), tile of run T5 (run W1) and top of run T8 (run W2)
+   :header-rows: 1
+
+   * - unit
+     - total
+     - leakage
+   * - tile: capture
+     - 1.066
+     - 0.016
+   * - tile: seeds
+     - 0.293
+     - 0.067
+   * - tile: sums
+     - 0.274
+     - 0.044
+   * - tile: pairing
+     - 0.072
+     - 0.027
+   * - tile: record buffer and control
+     - 0.040
+     - 0.003
+   * - tile: clock tree
+     - 0.792
+     - 0.007
+   * - tile: repair and port buffers
+     - 0.523
+     - 0.004
+   * - tile
+     - 3.059
+     - 0.168
+   * - calibration memories (8)
+     - 33.737
+     - 1.031
+   * - grid memories (4)
+     - 20.000
+     - 0.516
+   * - tiles (12)
+     - 36.713
+     - 2.020
+   * - input and calibration
+     - 15.325
+     - 0.104
+   * - broadcast
+     - 1.419
+     - 0.002
+   * - collection and correction
+     - 5.212
+     - 0.030
+   * - output
+     - 0.410
+     - 0.003
+   * - bus and registers
+     - 0.156
+     - 0.006
+   * - top clock tree
+     - 12.510
+     - 0.008
+   * - top repair, port and test control buffers
+     - 6.774
+     - 0.025
+   * - top
+     - 132.258
+     - 3.744
+
+Sign-off run F9 on the top of run T8, with the window but with each tile at
+its whole-run figure of 1.515 mW, gave a static IR drop of 0.82% on VDD and
+0.87% on VSS against the top's 2.0%, and the tile 0.18% on each rail in run F7
+against 1.0%. Power at SS and IR drop with the tiles at their windowed figure
+have not been run on these layouts.
+
 Clock trees
 -----------
 
@@ -739,9 +827,47 @@ large gates are uneven, so the top's registers were clocked over a spread of
 their clock from an earlier buffer nearby, and early leaf buffers and single
 early registers get BUFx4 stages, until every register lies within 25 ps of a
 target at the 90th percentile of the leaves. Delay stages are then added
-ahead of each macro's buffer until the macro is clocked with the mean of the
-top's registers at the slow corner, where a tile counts its pin arrival plus
-the midway between the shortest and longest clock tree paths of its view.
+ahead of each macro's buffer, and its buffer is sized, so that the macro's
+registers lie nearest the mean of the top's registers at the worse of SS and
+FF. A memory counts its clock pin's arrival. A tile counts its pin arrival
+plus the midway between the shortest and longest clock tree paths of its view,
+and its registers reach half the spread between those paths further. A stage is taken as 24 ps at SS and scaled
+to FF by the tile's own insertion delay.
+
+The clock stage counts these stages on placement estimates. On the routed and
+extracted top of run T8 the tiles' and memories' clock pins came 30 to 120 ps
+earlier than those estimates (grid memory 0 at 514.5 ps against 633.3 ps),
+while the registers' mean moved by 6 ps, and global-route parasitics gave
+about half of that difference. The route's repair session therefore counts
+the macros' stages again on global-route parasitics, one stage at a time.
+
+.. list-table:: Clock arrival at SS on the top of run T8 (ps), estimated after the repair at global route and extracted after routing
+   :header-rows: 1
+
+   * - pin
+     - placement estimate
+     - global route
+     - extracted
+   * - registers' mean
+     - 654.7
+     - 645.7
+     - 648.7
+   * - tile 11
+     - 416.2
+     - 385.7
+     - 338.3
+   * - tile 0
+     - 419.0
+     - 408.2
+     - 379.4
+   * - grid memory 0
+     - 633.3
+     - 577.2
+     - 514.5
+   * - calibration memory 0
+     - 643.3
+     - 639.5
+     - 583.7
 
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -232,9 +232,70 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers; 0 DRC beyond a stock block's on 456 of 2,280 windows
      - die 224,409
      - `Sign-off runs <f_signoff.rst>`_
+   * - T7
+     - ``ccf_top``
+     - clock stage alone on T4's placement (trial of T8's clock stage)
+     - -53.5 (flow, placement parasitics)
+     -
+     - +8.2 (flow)
+     - not run
+     - not run
+     - die 224,410
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - T8
+     - ``ccf_top``
+     - floorplan to GDS (5c2390b less the recount of 3486dd3); figures at global route after
+       repair, func
+     - -43.5
+     - -14.8 ns (flow)
+     - +12.1 (flow)
+     - 38
+     - 0 router markers
+     - die 224,410
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - F9
+     - ``ccf_top``
+     - ``signoff run`` on the routed top of run T8 (copy of the configuration naming T8's files)
+     - -96.4
+     - -1.19 ns (25 endpoints)
+     - -17.4 at FF, -3.8 at SS
+     - 38
+     - 0 router markers; routing and LVS pass; DRC not finished at the time of writing
+     - die 224,410
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - W1
+     - ``ccf_tile``
+     - ``signoff run --only power`` on the tile of run T5, power over the workload's stream
+     -
+     -
+     -
+     -
+     -
+     - 3.06 mW at TT
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - W2
+     - ``ccf_top``
+     - ``signoff run --only power`` on the top of run T8 with each tile at W1's figure
+     -
+     -
+     -
+     -
+     -
+     - 132.26 mW at TT
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - M1
+     - ``ccf_top``
+     - ``signoff run --only mutants`` at commit 115249c
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 18 of 20 caught
+     - `Top timing repair <t8_top_repair.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
-routed top of run T6. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+routed top of run T8. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

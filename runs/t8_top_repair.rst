@@ -92,6 +92,18 @@ Fix
    * - macros
      - fail (T3's LEF in T4's floorplan)
      - pass
+   * - ir (static, TT)
+     - 0.51%
+     - 0.82% VDD, 0.87% VSS (power over the stream, tiles at 1.515 mW)
+   * - routing, lvs
+     - pass
+     - pass
+   * - drc
+     - pass
+     - not finished at the time of writing
+   * - mutants
+     - fail (no pending rows in the copy)
+     - open (``tool:`` row)
 
 What is left
 ------------
@@ -113,6 +125,62 @@ scan paths inside the broadcast registers
 the slew misses are on collector and calibration nets whose routed wires are
 longer than the global route's estimate. Both need the post-route repair
 stage, which is not yet part of the flow.
+
+The own checks on T8, with each tile's SPEF by instance, agree: flat setup
+-96.4 ps at SS in func (71 endpoints), the stall into the tiles' clock-gate
+enables -75.6 ps (T6: -34.6 ps), hold -23.2 ps at FF (88 endpoints), shift
+setup +480.7 ps. The ``clk`` latency spreads 198.6 ps at SS, from grid memory
+0 (514.5 ps) to a calibration register (713.1 ps), and 142.4 ps at FF (T6:
+172.1 and 105.0 ps). The spread grew with the earlier macro clocks.
+
+Other runs
+----------
+
+Run W1 is ``signoff run --only power`` on the tile of run T5 with the power
+window of commit 738bf1d: over the workload's stream (32,234 to 38,014 ns of
+the run) the tile draws 3.06 mW at TT, against 1.515 mW averaged over the
+whole run in F7. ``tests/unit_power.py`` gives its units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - total (mW)
+     - leakage (mW)
+   * - capture
+     - 1.066
+     - 0.016
+   * - seeds
+     - 0.293
+     - 0.067
+   * - sums
+     - 0.274
+     - 0.044
+   * - pairing
+     - 0.072
+     - 0.027
+   * - record buffer
+     - 0.034
+     - 0.003
+   * - tile control
+     - 0.006
+     - 0.000
+   * - clock tree
+     - 0.792
+     - 0.007
+   * - repair and port buffers
+     - 0.523
+     - 0.004
+   * - tile
+     - 3.059
+     - 0.168
+
+Run W2 is the same check on the top of run T8, with each tile counted at
+W1's figure: 132.26 mW at TT. Its units are in the specification (Power).
+
+Run M1 repeated ``signoff run --only mutants`` on the top with signoff 1.6d:
+25 of 30 caught (2 others proved equivalent) against a bar of 26, and 18 of 20
+control mutants, as before, so the ``tool:`` row stays.
 
 Not checked
 -----------

@@ -26,6 +26,7 @@ UNITS = {
         ("bus and registers", r"u_regs/|u_ahb_slave/|u_bus_reset_sync/"),
         ("stall and core reset", r"stall_\w+_q\$|tile_rst_n_q\$|u_core_reset_sync/|_\d+_$"),
         ("clock tree", CLOCK_TREE),
+        ("test control trees", r"(scan_en|test_mode)_tree\d+_"),
         ("repair and port buffers", REPAIR_BUFFERS),
         ("fill, tap and edge cells", PHYSICAL),
     ],

@@ -17,46 +17,49 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the routed top of run T6 at the 58% outline (drawn with
-the commands of `make pictures`, `flow/layout_boxes.py` and
-`flow/layout_image.py`): twelve tiles in three rows of four in index order,
-the calibration SRAMs in the west strip, the grid SRAMs in the east strip and
-the empty keep-out in the northeast corner.
+The picture shows the routed top of run T8 at the 58% outline (drawn with
+`flow/layout_boxes.py` and `flow/layout_image.py`, the commands of `make
+pictures`): twelve tiles in three rows of four in index order, the
+calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
+empty keep-out in the northeast corner.
 
 ## Status
 
 The design is not signed off. The tile is re-implemented at the
 specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5) with
 its clock tree balanced by gate groups (run T5), and passes every sign-off
-check (`SIGNOFF PASS`, run F7). The
-top's last full sign-off run is F4, on the routed top of run V2 at the earlier
-outline, and its misses stand in `signoff/pending`. At the 58% outline
-(598.81 x 374.76 um, 224,410 um2 against the goal of 224,800) the top of run
-T6 routed with no router marker after four passes (V2 kept six after 64),
-with global-route overflow of 15 edges against 4,304. Its sign-off run F8
-passes clocks (port skew and clock-pin slew), IR drop (0.51%), DRC, routing,
-LVS by trace, power, equivalence, the outline goal and the gate-level bench, and misses on setup (-94.3 ps)
-and hold (-39.5 ps), since it has had no timing repair after its clock tree,
-and on 62 slew pins. Every miss stands in `signoff/pending`.
+check (`SIGNOFF PASS`, run F7). The top at the 58% outline (598.81 x 374.76
+um, 224,410 um2 against the goal of 224,800) was taken from floorplan to GDS
+in run T8, with repair after its clock tree and on global-route parasitics,
+buffer trees for the test controls and a flow mode that times what sign-off
+times. Its sign-off run F9 passes IR drop, LVS by trace, power, macros,
+equivalence, crossings, the gate-level bench and parasitics, and misses on
+setup (-96.4 ps on 25 endpoints, mostly the stall into the grid memories,
+whose clock trees arrive early after routing), hold (-17.4 ps at FF on 41 scan
+paths), 12 slew pins and one capacitance pin, and port-register skew at FF
+(47.4 ps against 47.05). Routing passes, mutants stay open as before, and F9's DRC had not finished
+at this commit. Every miss stands in `signoff/pending`. A clean `make signoff` from an
+empty build folder has not been run at this commit.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -94.3 ps (open) | F7, F8 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top -32.4 ps (open; -39.5 ps at SS) | F7, F8 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top -71.6 ps hold at SS (open) | F7, F8 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -96.4 ps (open) | F7, F9 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top -17.4 ps (open; -3.8 ps at SS) | F7, F9 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top hold -17.4 ps at FF (open) | F7, F9 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F4 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, bench runs of 43f2ade |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, M1 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F9 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
-| outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T4 floorplan |
+| outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T8 floorplan |
 | keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um; no cell or signal wire checked on the routed top of V2 only | T4, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
-| clock skew, top and tiles | 100 ps | 172.1 ps at SS, 105.0 ps at FF on the routed top of T6 (open); port skew and clock-pin slew pass | own check, F8 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.51% | F7, F8 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 of 2,280 windows, LVS by trace, no router marker) | F7, F8 |
+| clock skew, top and tiles | 100 ps | 198.6 ps at SS, 142.4 ps at FF on the routed top of T8 (open; T6: 172.1, 105.0); port skew 47.4 ps at FF (open) | own check, F9 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
+| power at TT over the workload's stream | reported | tile 3.06 mW; top 132.3 mW with the tiles at that figure | W1, W2 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top DRC not finished in F9 (passed in F8 on T6), routing and LVS by trace pass | F7, F8, F9 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -99,10 +102,10 @@ several hours.
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
 | layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top of T6: setup -94.3 ps, hold -32.4 ps, stall -34.6 ps (V2: -118.0, -165.7, -20.6) |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top of T6: 172.1 ps at SS, 105.0 ps at FF (V2: 276.6, 228.3) |
-
-| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner and on the top of V2 at SS and TT; fail at FF on the top's falling-edge clock tree path (214.5 ps in the view, 341.7 ps in the layout), which no register uses |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top of T8: setup -96.4 ps, hold -23.2 ps, stall -75.6 ps (T6: -94.3, -32.4, -34.6); shift setup passes |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top of T8: 198.6 ps at SS, 142.4 ps at FF (T6: 172.1, 105.0) |
+| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner; on the top of V2, pass at SS, TT and FF with views written by the `flow/views.tcl` of commit ccd08db (the earlier FF view held 214.5 ps as the falling clock tree minimum against 341.7 ps in the layout) |
+| power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of run W1; needs both levels' sign-off folders from one `make signoff` |
 | surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
