@@ -260,7 +260,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - -1.19 ns (25 endpoints)
      - -17.4 at FF, -3.8 at SS
      - 38
-     - 0 router markers; routing and LVS pass; DRC not finished at the time of writing
+     - 0 router markers; DRC on 456 windows, routing and LVS pass
      - die 224,410
      - `Top timing repair <t8_top_repair.rst>`_
    * - W1

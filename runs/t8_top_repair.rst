@@ -6,7 +6,7 @@ run T5, from the sources of commit 3486dd3 less the macro recount at global
 route (commit 5c2390b for every other script). Run T7 was its trial: the clock
 stage alone, on run T4's placement, to judge the changes of the flow's own
 mode. Run F9 is ``signoff run`` on T8 with a copy of ``signoff/ccf_top.toml``
-whose ``[files]`` name T8's netlist, database and GDS. Flow figures are at SS
+whose ``[files]`` name T8's netlist, database and GDS. It ended ``SIGNOFF FAIL`` with 25 checks passed, on clocks and record, with slack, electrical and mutants open. ``runs/signoff.csv`` was then rewritten from its report, with the stream window's two figures added. Flow figures are at SS
 with 5% derate and 28 ps of setup uncertainty. Func figures from the flow are
 read with ``scan_en`` held at 0.
 
@@ -100,7 +100,7 @@ Fix
      - pass
    * - drc
      - pass
-     - not finished at the time of writing
+     - pass, 456 windows
    * - mutants
      - fail (no pending rows in the copy)
      - open (``tool:`` row)

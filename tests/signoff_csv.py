@@ -5,7 +5,7 @@ import csv
 import json
 from pathlib import Path
 
-FIGURES = ["bench_frame_latency_cycles", "bench_input_beats_per_kcycle", "cell_area_um2", "core_area_um2",
+FIGURES = ["bench_frame_latency_cycles", "bench_input_beats_per_kcycle", "bench_stream_end_ns", "bench_stream_start_ns", "cell_area_um2", "core_area_um2",
            "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns", "period_ns",
            "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"]
 

@@ -32,13 +32,12 @@ check (`SIGNOFF PASS`, run F7). The top at the 58% outline (598.81 x 374.76
 um, 224,410 um2 against the goal of 224,800) was taken from floorplan to GDS
 in run T8, with repair after its clock tree and on global-route parasitics,
 buffer trees for the test controls and a flow mode that times what sign-off
-times. Its sign-off run F9 passes IR drop, LVS by trace, power, macros,
+times. Its sign-off run F9 passes DRC, routing, IR drop, LVS by trace, power, macros,
 equivalence, crossings, the gate-level bench and parasitics, and misses on
 setup (-96.4 ps on 25 endpoints, mostly the stall into the grid memories,
 whose clock trees arrive early after routing), hold (-17.4 ps at FF on 41 scan
 paths), 12 slew pins and one capacitance pin, and port-register skew at FF
-(47.4 ps against 47.05). Routing passes, mutants stay open as before, and F9's DRC had not finished
-at this commit. Every miss stands in `signoff/pending`. A clean `make signoff` from an
+(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. Every miss stands in `signoff/pending`. A clean `make signoff` from an
 empty build folder has not been run at this commit.
 
 | target | required | measured | run |
@@ -59,7 +58,7 @@ empty build folder has not been run at this commit.
 | clock skew, top and tiles | 100 ps | 198.6 ps at SS, 142.4 ps at FF on the routed top of T8 (open; T6: 172.1, 105.0); port skew 47.4 ps at FF (open) | own check, F9 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
 | power at TT over the workload's stream | reported | tile 3.06 mW; top 132.3 mW with the tiles at that figure | W1, W2 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top DRC not finished in F9 (passed in F8 on T6), routing and LVS by trace pass | F7, F8, F9 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
