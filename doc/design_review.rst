@@ -313,10 +313,11 @@ Findings
        SS), so setup from stall_east_q to the grid memories' addresses
        misses by 96.4 ps and the flat clock spread is 159 ps at SS.
      - serious
-     - The stages are counted again on global-route parasitics, which give
-       about half of the difference. The rest needs a count on extracted
-       parasitics after routing.
-     - Run F9 (open); run T9 carries the recount.
+     - Open. Global-route parasitics give about half of the difference. A
+       recount on them in the route's repair session stopped the resizer
+       (EST-0104, run T9) and was taken out again. A count on extracted
+       parasitics after routing is needed.
+     - Run F9 (open).
    * - V2
      - The register target is the 90th percentile of the leaves, the tree
        builder adds delay buffers between gated and free branches, and the

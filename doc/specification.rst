@@ -838,8 +838,9 @@ The clock stage counts these stages on placement estimates. On the routed and
 extracted top of run T8 the tiles' and memories' clock pins came 30 to 120 ps
 earlier than those estimates (grid memory 0 at 514.5 ps against 633.3 ps),
 while the registers' mean moved by 6 ps, and global-route parasitics gave
-about half of that difference. The route's repair session therefore counts
-the macros' stages again on global-route parasitics, one stage at a time.
+about half of that difference. A recount on global-route parasitics in the
+route's repair session stopped the resizer (EST-0104, run T9), so the macro
+stages are still counted on placement estimates only.
 
 .. list-table:: Clock arrival at SS on the top of run T8 (ps), estimated after the repair at global route and extracted after routing
    :header-rows: 1

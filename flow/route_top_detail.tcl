@@ -11,20 +11,6 @@ set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# macro clock trees aligned again
-# The clock stage counts the macros' delay stages on placement estimates. On the routed and extracted top of
-# run T8 the tiles' and memories' clock pins came 30 to 120 ps earlier than those estimates, against 6 ps for
-# the registers' mean, and global-route parasitics gave about half of that difference. The stages are
-# counted again on them, one at a time.
-source flow/macro_clock.tcl
-set macro_buffers [macro_clock_buffers]
-set tiles [lmap item $macro_buffers {
-  set inst [lindex $item 0]
-  if {[[$inst getMaster] getName] ne "ccf_tile"} continue
-  set inst
-}]
-align_macro_clocks $macro_buffers $tiles -global_routing 1 r route
-
 # On run T8 the global-route report had no slew violator, and the routed top had 12 pins over 320 ps (up
 # to 403 ps), so the design is repaired with margins.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20

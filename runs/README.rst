@@ -244,7 +244,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Top timing repair <t8_top_repair.rst>`_
    * - T8
      - ``ccf_top``
-     - floorplan to GDS (5c2390b less the recount of 3486dd3); figures at global route after
+     - floorplan to GDS (scripts of b027d94); figures at global route after
        repair, func
      - -43.5
      - -14.8 ns (flow)

@@ -2,8 +2,7 @@ Top timing repair
 =================
 
 Run T8 took the top from floorplan to GDS at the 58% outline with the tile of
-run T5, from the sources of commit 3486dd3 less the macro recount at global
-route (commit 5c2390b for every other script). Run T7 was its trial: the clock
+run T5, from the scripts of commit b027d94 (its scan enable nets renamed once, below). Run T7 was its trial: the clock
 stage alone, on run T4's placement, to judge the changes of the flow's own
 mode. Run F9 is ``signoff run`` on T8 with a copy of ``signoff/ccf_top.toml``
 whose ``[files]`` name T8's netlist, database and GDS. It ended ``SIGNOFF FAIL`` with 25 checks passed, on clocks and record, with slack, electrical and mutants open. ``runs/signoff.csv`` was then rewritten from its report, with the stream window's two figures added. Flow figures are at SS
@@ -117,9 +116,12 @@ into calibration memories (-18.1 ps) and calibration gate 4's enable
 macro clock trees: they are aligned on placement estimates, and after routing
 the grid memory 0 clock pin arrived at 514.5 ps against 633.3 ps estimated,
 with the registers' mean at 648.7 ps (654.7 estimated). Global-route
-parasitics give 577.2 ps there, about half of the difference. Commit 3486dd3
-counts the macros' stages again on them, which run T9 carries; the rest needs
-a count on extracted parasitics after routing. The hold misses at FF are
+parasitics give 577.2 ps there, about half of the difference. Run T9 counted
+the macros' stages again on them in the route's repair session (commit
+3486dd3): ten stages were added, but the resizer's next repair then stopped
+with ``[ERROR EST-0104] inconsistent parasitics state``, also when the new
+stages were routed first, so the recount was taken out again. A count on
+extracted parasitics after routing, in the post-route stage, is needed. The hold misses at FF are
 scan paths inside the broadcast registers
 (``u_broadcast/g_column[0].data_q[5]`` to ``data_q[7]``'s SI, -17.4 ps), and
 the slew misses are on collector and calibration nets whose routed wires are
