@@ -283,6 +283,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - 132.26 mW at TT
      - `Top timing repair <t8_top_repair.rst>`_
+   * - E1
+     - ``ccf_tile``
+     - ``flow/eco.tcl`` on the routed tile of run T5, then ``signoff run --only timing,routing,drc``
+     - +22.2
+     - 0
+     - +17.5 at FF
+     - 0
+     - 0 router markers; DRC on 36 of 121 windows
+     - 60% after the repair's hold buffers
+     - `Top timing repair <t8_top_repair.rst>`_
    * - M1
      - ``ccf_top``
      - ``signoff run --only mutants`` at commit 115249c

@@ -180,6 +180,20 @@ whole run in F7. ``tests/unit_power.py`` gives its units:
 Run W2 is the same check on the top of run T8, with each tile counted at
 W1's figure: 132.26 mW at TT. Its units are in the specification (Power).
 
+Run E1 tried ``flow/eco.tcl``, a post-route repair stage that is not yet part
+of the flow, on the routed tile of run T5 with sign-off's SPEF, a 40 ps setup
+margin and 20 ps of hold margin. It reads the SPEF from a file, repairs slew,
+capacitance, setup (sizing only, with ``scan_en`` low) and hold, places the
+new and resized cells with every other cell locked, and then destroys every
+signal wire and routes again from the guides. A router run that kept the
+unchanged nets' wires did keep them, but took the same time and memory as a
+full route and stopped later with DRT-1231 on a kept net. With everything
+routed again (72 minutes, 15.6 GB) ``signoff run --only timing,routing,drc``
+passed every check it ran: setup +22.2 ps at SS (+32.6 before), hold +17.5 ps
+at FF (+6.5 before), no slew or capacitance violation, no router marker, DRC
+on 36 of 121 windows. On the top each such round costs another full detailed
+route (about 70 minutes and 20 GB).
+
 Run M1 repeated ``signoff run --only mutants`` on the top with signoff 1.6d:
 25 of 30 caught (2 others proved equivalent) against a bar of 26, and 18 of 20
 control mutants, as before, so the ``tool:`` row stays.
