@@ -263,6 +263,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers; DRC on 456 windows, routing and LVS pass
      - die 224,410
      - `Top timing repair <t8_top_repair.rst>`_
+   * - T9
+     - ``ccf_top``
+     - T8's placement, clock stage and route of a394958; figures at global route after repair, func
+     - -30.2
+     - 
+     - +7.6 (flow)
+     - not read
+     - 0 router markers
+     - die 224,410
+     - `Top timing repair <t8_top_repair.rst>`_
+   * - F10
+     - ``ccf_top``
+     - ``signoff run --only slack,clocks,electrical`` on the routed top of run T9
+     - -82.6
+     - -1.09 ns (33 endpoints)
+     - -8.3 at FF, met at SS
+     - 
+     - not run
+     - die 224,410
+     - `Top timing repair <t8_top_repair.rst>`_
    * - W1
      - ``ccf_tile``
      - ``signoff run --only power`` on the tile of run T5, power over the workload's stream

@@ -135,6 +135,16 @@ setup +480.7 ps. The ``clk`` latency spreads 198.6 ps at SS, from grid memory
 0 (514.5 ps) to a calibration register (713.1 ps), and 142.4 ps at FF (T6:
 172.1 and 105.0 ps). The spread grew with the earlier macro clocks.
 
+Run T9 repeated T8 from its placement with the clock stage's setup repair
+holding ``scan_en`` low and 20% slew and capacitance margins at global route
+(commit a394958). Global route after repair gave -30.2 ps in func (T8:
+-43.5), detailed routing ended with no marker, and run F10, ``signoff run
+--only slack,clocks,electrical`` on it, gave setup -82.6 ps at SS on 33
+endpoints (1.09 ns, again led by ``stall_east_q`` into grid memory 0), hold
+-8.3 ps at FF on 15 endpoints and none at SS, two pins over 320 ps (326 ps at
+most) and no capacitance miss, and clocks passed, port skew included. Its
+other checks were not run.
+
 Other runs
 ----------
 

@@ -37,7 +37,7 @@ equivalence, crossings, the gate-level bench and parasitics, and misses on
 setup (-96.4 ps on 25 endpoints, mostly the stall into the grid memories,
 whose clock trees arrive early after routing), hold (-17.4 ps at FF on 41 scan
 paths), 12 slew pins and one capacitance pin, and port-register skew at FF
-(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. Every miss stands in `signoff/pending`. A clean `make signoff` from an
+(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. A repeat from T8's placement with the present scripts (run T9, checked only for slack, clocks and electrical in run F10) gave setup -82.6 ps on 33 endpoints, hold -8.3 ps at FF, two slew pins and passing clocks. Every miss of F9 stands in `signoff/pending`. A clean `make signoff` from an
 empty build folder has not been run at this commit.
 
 | target | required | measured | run |
