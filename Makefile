@@ -6,10 +6,13 @@ PICTURE_WIDTH_ccf_top := 1000
 PICTURE_WIDTH_ccf_tile := 500
 pictures: runs/ccf_tile_layout.png runs/ccf_top_layout.png
 
+# the final routed database of each level: the top's post-route repair, the tile's route
+ROUTED_ccf_tile := build/ccf_tile/8_route/ccf_tile.odb
+ROUTED_ccf_top := build/ccf_top/8_eco/ccf_top.odb
 define picture
-runs/$(1)_layout.png: build/$(1)/8_route/$(1).odb flow/layout_boxes.py flow/layout_image.py
-	openroad -python -no_splash -exit flow/layout_boxes.py $$< build/$(1)/8_route/$(1).boxes
-	$$(PYTHON_EXE) flow/layout_image.py build/$(1)/8_route/$(1).boxes $$@ $$(PICTURE_WIDTH_$(1))
+runs/$(1)_layout.png: $$(ROUTED_$(1)) flow/layout_boxes.py flow/layout_image.py
+	openroad -python -no_splash -exit flow/layout_boxes.py $$< $$(<:.odb=.boxes)
+	$$(PYTHON_EXE) flow/layout_image.py $$(<:.odb=.boxes) $$@ $$(PICTURE_WIDTH_$(1))
 endef
 $(foreach level,ccf_tile ccf_top,$(eval $(call picture,$(level))))
 
@@ -44,8 +47,8 @@ check-views-tile: ccf_tile-check-views
 
 check-views-top: ccf_top-check-views
 
-check-targets: ccf_top-route
-	python3 tests/check_targets.py build/ccf_tile/8_route/ccf_tile.odb build/ccf_top/8_route/ccf_top.odb
+check-targets: ccf_top-eco
+	python3 tests/check_targets.py $(ROUTED_ccf_tile) $(ROUTED_ccf_top)
 
 signoff-ccf_tile: ccf_tile-gds ccf_tile-views
 	signoff run signoff/ccf_tile.toml -j $(SIGNOFF_JOBS)

@@ -313,11 +313,11 @@ Findings
        SS), so setup from stall_east_q to the grid memories' addresses
        misses by 96.4 ps and the flat clock spread is 159 ps at SS.
      - serious
-     - Open. Global-route parasitics give about half of the difference. A
-       recount on them in the route's repair session stopped the resizer
-       (EST-0104, run T9) and was taken out again. A count on extracted
-       parasitics after routing is needed.
-     - Run F9 (open).
+     - The post-route repair counts the macro stages again on extracted
+       parasitics (specification, section Post-route repair): on the top
+       of run T9 it added 50 stages and took one out, and the grid
+       memories' setup paths met in its session (run E2).
+     - Run E2 in the flow's session; sign-off on it in run F11.
    * - V2
      - The register target is the 90th percentile of the leaves, the tree
        builder adds delay buffers between gated and free branches, and the
@@ -339,9 +339,10 @@ Findings
      - No repair follows detailed routing, and 12 pins exceed 320 ps of
        slew and one 23.04 fF of load at SS.
      - moderate
-     - Repair at global route takes 20% margins. A post-route stage is
-       open.
-     - Run F9 (open).
+     - Repair at global route takes 20% margins, and the post-route
+       repair repairs slew and capacitance again on extracted parasitics
+       with 20% margins (run E2).
+     - Run F11.
    * - V5
      - Clock gates on long leaf nets see up to 87.8 ps of clock slew at TT
        (u_regs/u_command_gate), since the leaf split counts only register

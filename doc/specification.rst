@@ -839,8 +839,9 @@ extracted top of run T8 the tiles' and memories' clock pins came 30 to 120 ps
 earlier than those estimates (grid memory 0 at 514.5 ps against 633.3 ps),
 while the registers' mean moved by 6 ps, and global-route parasitics gave
 about half of that difference. A recount on global-route parasitics in the
-route's repair session stopped the resizer (EST-0104, run T9), so the macro
-stages are still counted on placement estimates only.
+route's repair session stopped the resizer (EST-0104, run T9). The stages are
+therefore counted again after detailed routing, on extracted parasitics, in
+the post-route repair (section Post-route repair).
 
 .. list-table:: Clock arrival at SS on the top of run T8 (ps), estimated after the repair at global route and extracted after routing
    :header-rows: 1
@@ -869,6 +870,45 @@ stages are still counted on placement estimates only.
      - 643.3
      - 639.5
      - 583.7
+
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+The top's routed database is repaired once more, as a stage of the flow
+(``make ccf_top-eco``, ``flow/eco.tcl``), on parasitics extracted from it in a
+session of its own:
+
+1. The macro clock trees are counted again. Each tile and memory takes the
+   number of delay stages, added ahead of its own clock buffer or taken out,
+   that brings its registers nearest the mean of the top's registers at the
+   worse of SS and FF, with the same stage delays and tile window as the clock
+   stage. A stage stands beside the macro's buffer, so its wire is short.
+2. ``repair_design`` with 20% slew and capacitance margins and the 150 um wire
+   limit.
+3. Setup repair by sizing only, with scan_en held low and a 20 ps margin
+   (the resizer's buffering stops on routed nets, RSZ-0074), then hold repair
+   with a 20 ps margin and scan_en free.
+4. Legal placement of the new and resized cells, every other cell locked.
+5. Global routing of the changed nets, then detailed routing of every signal
+   net from its guides, and filler.
+
+On the routed top of run T9 the recount found the grid memories 117 to 131 ps
+early at SS and 61 to 67 ps at FF, the calibration memories 45 to 60 ps at SS,
+and the tiles between 15 ps late and 67 ps early; it added 50 stages and took
+one out (run E2). Nets that the repair adds carry no wire in its session,
+since a placement estimate read ahead of the SPEF stops the resizer
+(EST-0104).
+
+Routing only the changed nets, with every other net keeping its wires, was
+tried first on the same patch of 732 cells (most of them hold buffers spread
+over the die): the router's first pass, which visits every window of the die,
+left 3,045 markers against the kept wires, its first three passes took 117
+minutes, and it then stopped with DRT-1231 (a scan input without an access
+point beside a new buffer, on a net that had kept its wires), so that its run
+began again from the start. The stage therefore routes every signal net again
+from its guides, which costs about one detailed route of the top. The setting
+``ECO_KEEP_WIRES`` keeps the other behaviour, with the DRT-1231 nets losing their
+wires and the router run again.
 
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,3 +55,12 @@ export ROUTE_ALLOW_CONGESTION := 10
 export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl
 export ROUTE_DETAIL_SCRIPT := flow/route_top_detail.tcl
+
+# post-route repair on extracted parasitics: the macro clock trees recounted, then setup, hold, slew and
+# capacitance repaired with margins, and only the changed nets routed again
+export ECO_SCRIPT := flow/eco.tcl
+export ECO_MACRO_CLOCKS := 1
+export ECO_SETUP_MARGIN := 20
+export ECO_HOLD_MARGIN := 20
+export ECO_SLEW_MARGIN := 20
+export ECO_CAP_MARGIN := 20

@@ -2,10 +2,16 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports.txt
 
+# Post-route repair on the routed database
+# Repair on extracted parasitics, legal placement of the patch alone, and detailed routing of the nets
+# whose pins changed, with every other net keeping its wires.
+
 # extracted parasitics of the routed database
 # The SPEF comes from a session of its own, because extraction rewrites every wire in order and drops the
 # router's patches, which a database that keeps its wiring still needs. INPUT_SPEF is one file for every
-# corner or a folder with SS.spef, TT.spef and FF.spef.
+# corner or a folder with SS.spef, TT.spef and FF.spef. A placement estimate ahead of it stops the
+# resizer (EST-0104, inconsistent parasitics state), so nets that the repair adds carry no wire until the
+# next extraction.
 foreach corner $corners {
   set spef $::env(INPUT_SPEF)
   if {[file isdirectory $spef]} {
@@ -14,13 +20,26 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+# Setup is read with scan_en held low, since its paths into the clock gates and the hclk flops exist in
+# neither sign-off mode; hold is read with it free, which covers both modes.
+proc with_scan_enable_low {script} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+  set result [uplevel 1 $script]
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+  return $result
+}
 proc timing_summary {title} {
   puts "eco: $title"
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
-    puts [format "%-5s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps  hold tns %9.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    set setup [with_scan_enable_low {list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]}]
+    puts [format "%-5s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps  hold tns %9.1f ps" $corner {*}$setup \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
@@ -28,18 +47,110 @@ proc timing_summary {title} {
     [sta::max_capacitance_violation_count]"
   report_check_types -max_fanout -violators -max_count 20
 }
+proc setup_paths {} {
+  with_scan_enable_low {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end}
+}
+proc hold_paths {} {
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+}
 tee -file $reports { timing_summary "before repair" }
+tee -append -file $reports { setup_paths }
 
-# cells ahead of the patch
+# pins and cells ahead of the patch
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
 remove_fillers
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_state $net]
+  }
+}
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair
 set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
+
+# macro clock trees recounted on extracted parasitics
+# The clock stage counts the macros' delay stages on placement estimates, and after routing their clock
+# pins arrived 30 to 120 ps earlier than those estimates (run T8). The count is taken again here on the
+# extracted arrivals: each macro takes the number of stages, added or removed, that keeps its registers
+# nearest the top registers' mean at the worse of the slow and fast corners. A stage stands beside the
+# macro's own buffer, so its wire is short and its delay that of the placement count.
+if {[info exists ::env(ECO_MACRO_CLOCKS)] && $::env(ECO_MACRO_CLOCKS)} {
+  source flow/macro_clock.tcl
+  set ::tile_insertion {slow 0.0 fast 0.0}
+  set ::tile_half_window {slow 0.0 fast 0.0}
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ccf_tile"} {
+      incr tiles
+    }
+  }
+  if {$tiles} {
+    foreach corner {slow fast} {
+      lassign [view_window [lindex $::env(BLOCK_LIBS_[string toupper $corner]) 0]] earliest latest
+      dict set ::tile_insertion $corner [expr {($earliest + $latest) / 2}]
+      dict set ::tile_half_window $corner [expr {($latest - $earliest) / 2}]
+    }
+  }
+  set ::slow_step 24.0
+  set ::fast_step 14.4
+  if {$tiles} {
+    set ::fast_step [expr {$::slow_step * [dict get $::tile_insertion fast] / [dict get $::tile_insertion slow]}]
+  }
+  set means [register_means]
+  set added_stages 0
+  set removed_stages 0
+  set worst_before 0.0
+  set worst_after 0.0
+  set index 0
+  foreach item [macro_clock_buffers] {
+    lassign $item inst buffer
+    set offsets [macro_offsets $inst $means]
+    set count 0
+    while {[macro_reach $inst $offsets [expr {$count + 1}]] < [macro_reach $inst $offsets $count]} {
+      incr count
+    }
+    while {$count <= 0 && [macro_reach $inst $offsets [expr {$count - 1}]] < [macro_reach $inst $offsets $count]} {
+      incr count -1
+    }
+    set reach [macro_reach $inst $offsets 0]
+    set worst_before [expr {max($worst_before, $reach)}]
+    set done 0
+    if {$count > 0} {
+      for {set stage 0} {$stage < $count} {incr stage} {
+        delay_stage $buffer eco[incr index]
+        incr done
+      }
+      incr added_stages $done
+    } else {
+      while {$done > $count && [remove_stage $buffer]} {
+        incr done -1
+      }
+      incr removed_stages [expr {-$done}]
+    }
+    set worst_after [expr {max($worst_after, [macro_reach $inst $offsets $done])}]
+    puts [format "eco: %-40s %7.1f ps early at slow, %7.1f ps at fast, %+d stages" [$inst getName] {*}$offsets $done]
+  }
+  tee -append -file $reports [list puts [format "eco: macro clock recount, %d stages added, %d removed; macro\
+    registers up to %.1f ps from the registers' mean before, %.1f ps expected after" $added_stages $removed_stages \
+    $worst_before $worst_after]]
+  tee -append -file $reports { timing_summary "after the macro clock recount" }
+}
+
+# repair
 set repair_args {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
   set repair_args [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
@@ -54,17 +165,10 @@ repair_design {*}$repair_args
 # Setup repair holds scan_en low, since its paths into the clock gates and the hclk flops exist in neither
 # sign-off mode. Hold repair leaves it free, so that both modes' hold paths are repaired.
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} {
-  set_case_analysis 0 $scan_enable
-}
 # On a routed database the resizer builds its buffer trees from the wires, and that stops on a net that
 # the router left whole (RSZ-0074), so setup repair neither adds nor removes buffers.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal \
-  -repair_tns 100
-if {[llength $scan_enable]} {
-  unset_case_analysis $scan_enable
-}
+with_scan_enable_low {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering \
+  -skip_buffer_removal -repair_tns 100}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # legal placement of new and resized cells
@@ -84,45 +188,112 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $resized resized, $removed removed"
+tee -append -file $reports [list puts "eco: $added cells added, $resized resized, $removed removed"]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+tee -append -file $reports { timing_summary "after repair, new nets unextracted" }
+tee -append -file $reports { setup_paths }
+tee -append -file $reports { hold_paths }
 
-# A repair that changed no cell leaves the wiring as it is.
-if {$added + $resized + $removed > 0} {
-  set allow_args {}
-  if {[info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
-    set allow_args -allow_congestion
+# A net loses its wires when its pins changed, or when a cell on it moved, turned or took another master.
+# With ECO_KEEP_WIRES set, every other net keeps its wiring. On the top of run T9 (run E2) a patch of 732
+# cells, most of them hold buffers spread over the die, left 3,045 router markers against the kept wires
+# after the first pass, which visits every window of the die; the router took 117 minutes for its first
+# three passes and then stopped with DRT-1231 on a scan input beside a new buffer, a net that had kept its
+# wires, so that its run began again from the start. Without the setting every signal net loses its wires
+# and is routed again from its guides, in about the time of the first detailed route (run E2).
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
+set kept {}
+set changed 0
+set new_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  global_route -end_incremental {*}$allow_args -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-
-  # wires
-  # Every remaining signal wire is destroyed, and detailed routing starts afresh from the guides. With the
-  # unchanged nets left wired, the router took as long and as much memory as a full route, and in its third
-  # iteration it stopped with DRT-1231 (a pin without an access point) on a net that had kept its wires.
-  # Nets whose pins did not change keep the guides of the first global route.
-  set nets 0
-  foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name]} {
+    incr new_nets
+  } elseif {!$keep_wires || [dict get $nets_before $name] ne [net_state $net]} {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr nets
+    }
+    incr changed
+  } elseif {[$net getWire] ne "NULL"} {
+    dict set kept $name 1
+  }
+}
+tee -append -file $reports [list puts "eco: $changed nets lose their wires, $new_nets new nets,\
+  [dict size $kept] nets keep their wires"]
+
+set allow_args {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
+  set allow_args -allow_congestion
+}
+global_route -end_incremental {*}$allow_args -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+write_db $::env(STAGE_DIR)/$::env(DESIGN)_patch.odb
+
+# The router escapes brackets and slashes in the names it prints, and the database keeps only some of them.
+proc find_object {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
     }
   }
-  puts "eco: $nets signal nets lose their wires"
+  return NULL
+}
 
-  tee -variable route_output [list detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 \
-    -verbose 1]
-  set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_output] end]
-  if {$markers eq ""} {
-    error "eco: the router reported no violation count"
+# detailed routing
+# A DRT-1231 stop (a pin without an access point) can name nets that kept their wires. Those nets lose
+# their wires too, and the router runs again, at most three times.
+for {set run 1} {1} {incr run} {
+  set start [clock seconds]
+  set route_output ""
+  set failed [catch {tee -variable ::route_output [list detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -droute_end_iter 64 -verbose 1]} message]
+  puts "eco: detailed routing run $run took [expr {[clock seconds] - $start}] s"
+  if {!$failed} {
+    break
   }
-} else {
-  global_route -end_incremental
-  set markers "no"
+  if {$run == 3 || ![string match *DRT-1231* $message$route_output]} {
+    error $message
+  }
+  set nets {}
+  foreach line [split "$route_output\n$message" \n] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
+      set word [string trimright $word .]
+      set net [find_object Net $word]
+      set iterm [find_object ITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "eco: DRT-1231 names no net or pin of the design"
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: DRT-1231, [llength $nets] nets lose their wires"
+}
+set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_output] end]
+if {$markers eq ""} {
+  error "eco: the router reported no violation count"
 }
 
 set routed 0

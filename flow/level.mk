@@ -14,6 +14,10 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 BUILD := build/$(LEVEL)
 
+# the routed database that extraction, the views and sign-off read: the post-route repair's where the
+# level has one
+ROUTED_DB := $(if $(ECO_SCRIPT),$(BUILD)/8_eco/$(DESIGN).odb,$(BUILD)/8_route/$(DESIGN).odb)
+
 # kit views
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
 vt_tag = $(patsubst %VT,%,$(1))
@@ -64,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global place cts route final gds views handoff check-views check early ci
+.PHONY: FORCE synth floorplan pdn global place cts route eco final gds views handoff check-views check early ci
 FORCE:
 
 synth: $(BUILD)/1_synth/$(DESIGN).v
@@ -74,6 +78,7 @@ global: $(BUILD)/4_global/$(DESIGN).odb
 place: $(BUILD)/5_place/$(DESIGN).odb
 cts: $(BUILD)/7_cts/$(DESIGN).odb
 route: $(BUILD)/8_route/$(DESIGN).odb
+eco: $(ROUTED_DB)
 final: $(BUILD)/9_final/$(DESIGN).spef
 gds: $(BUILD)/9_final/$(DESIGN).gds
 views: $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_TT.lib $(BUILD)/views/$(DESIGN)_FF.lib \
@@ -151,12 +156,30 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 	$(if $(ROUTE_DETAIL_SCRIPT),STAGE_DIR=$(@D) INPUT_DB=$(@D)/$(DESIGN)_grt.odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) $(ROUTE_DETAIL_SCRIPT) -log $(@D)/route_detail.log)
 
+# post-route repair on extracted parasitics, at a level that names an ECO_SCRIPT
+# The routed database is extracted by final.tcl in a session of its own, because extraction drops the
+# router's patches, which the repair's database keeps for the nets that keep their wires.
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
+  ECO_KEEP_WIRES
+$(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/final.tcl flow/load.tcl \
+  flow/macro_clock.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
+	mkdir -p $(@D)/extract
+	STAGE_DIR=$(@D)/extract INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_MACRO_CLOCKS=$(ECO_MACRO_CLOCKS) ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
+
 # extraction, netlist and DEF
-$(BUILD)/9_final/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
+$(BUILD)/9_final/inputs.sha: $(ROUTED_DB) $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/9_final/$(DESIGN).spef: $(BUILD)/9_final/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED_DB) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/final.log
 
 # layout stream: the DEF with the kit's cells, and at the top the tiles' own streams
@@ -175,17 +198,17 @@ VIEW_INPUTS := $(BUILD)/9_final/$(DESIGN).spef flow/views.tcl flow/load.tcl $(SD
   $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)
 $(BUILD)/views/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED_DB) FINAL_DIR=$(BUILD)/9_final CORNERS=slow CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_SS.log
 
 $(BUILD)/views/$(DESIGN)_TT.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=typical CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED_DB) FINAL_DIR=$(BUILD)/9_final CORNERS=typical CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_TT.log
 
 $(BUILD)/views/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED_DB) FINAL_DIR=$(BUILD)/9_final CORNERS=fast CLOCK_TREE_BUILT=1 \
 	  SIGNOFF_MODE=view $(OPENROAD) flow/views.tcl -log $(@D)/views_FF.log
 
 # The tile's abstract opens M6 between its supply straps to the top's wiring. The top's abstract opens the
@@ -206,7 +229,7 @@ $(BUILD)/views/$(DESIGN).gds: $(BUILD)/9_final/$(DESIGN).gds
 $(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/9_final/$(DESIGN).spef flow/handoff_sdc.tcl $(SDC_FILE) $(BLOCK_LIBS_SLOW) \
   $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)
 	mkdir -p $(@D)
-	INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb FINAL_DIR=$(BUILD)/9_final SIGNOFF_MODE=$* OUTPUT=$@ \
+	INPUT_DB=$(ROUTED_DB) FINAL_DIR=$(BUILD)/9_final SIGNOFF_MODE=$* OUTPUT=$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl -log $(@D)/sdc_$*.log
 
 # hand-off set

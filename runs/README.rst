@@ -313,6 +313,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers; DRC on 36 of 121 windows
      - 60% after the repair's hold buffers
      - `Top timing repair <t8_top_repair.rst>`_
+   * - C1
+     - ``ccf_tile``
+     - ``make signoff-ccf_tile THREADS=8`` in a clean clone of commit 3769f77 with an empty build folder
+     - +32.6
+     - 0
+     - +6.5 at FF
+     - 
+     - 0 router markers; DRC passes
+     - 57.45% (die 11,728)
+     - `Clean rebuild of the tile <c1_clean_tile.rst>`_
    * - M1
      - ``ccf_top``
      - ``signoff run --only mutants`` at commit 115249c
