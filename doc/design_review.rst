@@ -7,7 +7,8 @@ from the layout of both levels and changed the architecture in the same way,
 so they are kept here too. Cases C1 to C8 came from timing closure of the
 top, and cases V1 to V9 from a review of the changed layer plan, power grid
 and clock structure against the requirements, read on the routed top of run
-T8. Each row gives the
+T8. Cases E1 to E7 came from a review of the post-route repair stage and its
+macro clock recount, read on run E2. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -375,4 +376,65 @@ Findings
      - minor
      - Open. One tile extracted with the top's shapes over it would show
        it.
+     - Not run.
+   * - E1
+     - Under make the stage passed ``ECO_KEEP_WIRES`` empty, since the
+       top's configuration did not set it, and the script's test of it
+       would stop with a Tcl error after the whole repair, so no database
+       would be written.
+     - serious
+     - The configuration sets it to 0, and the script reads both of its
+       switches with ``string is true -strict``.
+     - Not run through make yet; the script ran to routing on the tile
+       with the switch at 0.
+   * - E2
+     - The SDC was read before the SPEF, so the port budgets in the
+       repair counted from a reference register chosen on arrivals
+       without wires, while sign-off reads its extraction first.
+     - moderate
+     - The stage sources the SDC again after the SPEF. The final stage's
+       own reports keep the old order, and sign-off is not affected.
+     - The tile's session moved fast setup from 258.4 to 260.9 ps with it.
+   * - E3
+     - The clock-gate copies' nets (``clonenet_1_u_collect/control_clk``
+       and two more) and their gates' pins do not come back from the SPEF
+       by name (STA-1650), so their registers enter the registers' mean
+       without wires, and setup repair could copy more gates.
+     - moderate
+     - Setup repair in the stage takes ``-skip_gate_cloning``. The copies'
+       names are still lost in the SPEF, and the stage does not stop on an
+       unannotated net.
+     - Open for the names; run E2 (77 warnings a corner).
+   * - E4
+     - The tiles' ``scan_in`` pins carry unconditional setup arcs, so in
+       func mode ``scan_in[21]`` to tile 10's ``scan_in[1]`` stays at
+       -26.7 ps after the repair, which holding ``scan_en`` low cannot
+       remove.
+     - moderate
+     - Kept timed: the locked limits give the test ports a 40% budget in
+       func mode. The hop from the port to tile 10 (six buffers, with
+       segments of up to 142 um) must be made shorter or its long wires
+       split.
+     - Run E2 (open).
+   * - E5
+     - The recount's expected spread (31.2 ps) is arithmetic, and no step
+       measures each macro against the mean again on the repaired and
+       extracted top.
+     - minor
+     - Open. The clock arrivals of the sign-off run on the repaired top
+       show it.
+     - Run F11.
+   * - E6
+     - The comments of the configuration, the script and the make file
+       said that only the changed nets are routed again, while the stage
+       routes every signal net.
+     - minor
+     - Reworded.
+     - Not a run.
+   * - E7
+     - Without kept wires a DRT-1231 retry would repeat the same full
+       route up to three times.
+     - minor
+     - The retry runs only with kept wires; otherwise the stop ends the
+       stage.
      - Not run.

@@ -750,11 +750,45 @@ unit.
      - 132.258
      - 3.744
 
+.. list-table:: Tile power at SS over the stream (mW), tile of run T5 (run W3)
+   :header-rows: 1
+
+   * - unit
+     - total
+     - leakage
+   * - capture
+     - 0.989
+     - 0.131
+   * - seeds
+     - 0.619
+     - 0.425
+   * - sums
+     - 0.527
+     - 0.338
+   * - pairing
+     - 0.214
+     - 0.176
+   * - record buffer and control
+     - 0.054
+     - 0.023
+   * - clock tree
+     - 0.702
+     - 0.067
+   * - repair and port buffers
+     - 0.456
+     - 0.042
+   * - tile
+     - 3.561
+     - 1.202
+
+At SS the tile's leakage is 7.2 times that at TT, and its dynamic power is
+lower at the slow corner's 0.63 V. The top's power at SS has not been run.
+
 Sign-off run F9 on the top of run T8, with the window but with each tile at
 its whole-run figure of 1.515 mW, gave a static IR drop of 0.82% on VDD and
 0.87% on VSS against the top's 2.0%, and the tile 0.18% on each rail in run F7
-against 1.0%. Power at SS and IR drop with the tiles at their windowed figure
-have not been run on these layouts.
+against 1.0%. IR drop with the tiles at their windowed figure has not been
+run on these layouts.
 
 Clock trees
 -----------
@@ -900,15 +934,18 @@ since a placement estimate read ahead of the SPEF stops the resizer
 (EST-0104).
 
 Routing only the changed nets, with every other net keeping its wires, was
-tried first on the same patch of 732 cells (most of them hold buffers spread
-over the die): the router's first pass, which visits every window of the die,
-left 3,045 markers against the kept wires, its first three passes took 117
-minutes, and it then stopped with DRT-1231 (a scan input without an access
-point beside a new buffer, on a net that had kept its wires), so that its run
-began again from the start. The stage therefore routes every signal net again
-from its guides, which costs about one detailed route of the top. The setting
-``ECO_KEEP_WIRES`` keeps the other behaviour, with the DRT-1231 nets losing their
-wires and the router run again.
+tried first on the same patch of 732 cells, most of them hold buffers spread
+over the die. After the router's first pass, which visits every window of the
+die, 3,376 markers were left, against 18,732 when every signal net is routed
+again, but the third pass stopped with DRT-1231 (a scan input without an
+access point beside a new buffer, on a net that had kept its wires), and the
+router's run then begins again from the start. The stage therefore routes
+every signal net again from its guides by default. With ``ECO_KEEP_WIRES``
+set it keeps the unchanged nets' wires, and a DRT-1231 stop takes the wires
+of the named nets too and runs the router again. Both routes of run E2 ran
+with two malloc arenas (``MALLOC_ARENA_MAX=2``), which may have slowed the
+router (run T9's first route of the same top took 72 minutes without it), so
+their times are not taken as the flow's.
 
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,10 +57,11 @@ export ROUTE_SCRIPT := flow/route_top.tcl
 export ROUTE_DETAIL_SCRIPT := flow/route_top_detail.tcl
 
 # post-route repair on extracted parasitics: the macro clock trees recounted, then setup, hold, slew and
-# capacitance repaired with margins, and only the changed nets routed again
+# capacitance repaired with margins, and every signal net routed again from its guides
 export ECO_SCRIPT := flow/eco.tcl
 export ECO_MACRO_CLOCKS := 1
 export ECO_SETUP_MARGIN := 20
 export ECO_HOLD_MARGIN := 20
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
+export ECO_KEEP_WIRES := 0

@@ -2,10 +2,6 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports.txt
 
-# Post-route repair on the routed database
-# Repair on extracted parasitics, legal placement of the patch alone, and detailed routing of the nets
-# whose pins changed, with every other net keeping its wires.
-
 # extracted parasitics of the routed database
 # The SPEF comes from a session of its own, because extraction rewrites every wire in order and drops the
 # router's patches, which a database that keeps its wiring still needs. INPUT_SPEF is one file for every
@@ -19,6 +15,10 @@ foreach corner $corners {
   }
   read_spef -corner $corner $spef
 }
+
+# constraints again, so that the port budgets count from the registers' extracted mean, as sign-off's do
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Setup is read with scan_en held low, since its paths into the clock gates and the hclk flops exist in
 # neither sign-off mode; hold is read with it free, which covers both modes.
@@ -88,7 +88,10 @@ global_route -start_incremental
 # extracted arrivals: each macro takes the number of stages, added or removed, that keeps its registers
 # nearest the top registers' mean at the worse of the slow and fast corners. A stage stands beside the
 # macro's own buffer, so its wire is short and its delay that of the placement count.
-if {[info exists ::env(ECO_MACRO_CLOCKS)] && $::env(ECO_MACRO_CLOCKS)} {
+proc setting_on {name} {
+  return [expr {[info exists ::env($name)] && [string is true -strict $::env($name)]}]
+}
+if {[setting_on ECO_MACRO_CLOCKS]} {
   source flow/macro_clock.tcl
   set ::tile_insertion {slow 0.0 fast 0.0}
   set ::tile_half_window {slow 0.0 fast 0.0}
@@ -167,8 +170,9 @@ repair_design {*}$repair_args
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 # On a routed database the resizer builds its buffer trees from the wires, and that stops on a net that
 # the router left whole (RSZ-0074), so setup repair neither adds nor removes buffers.
+# Gate copies are left out too, since their nets' names do not come back from the SPEF.
 with_scan_enable_low {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering \
-  -skip_buffer_removal -repair_tns 100}
+  -skip_buffer_removal -skip_gate_cloning -repair_tns 100}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # legal placement of new and resized cells
@@ -199,13 +203,11 @@ tee -append -file $reports { setup_paths }
 tee -append -file $reports { hold_paths }
 
 # A net loses its wires when its pins changed, or when a cell on it moved, turned or took another master.
-# With ECO_KEEP_WIRES set, every other net keeps its wiring. On the top of run T9 (run E2) a patch of 732
-# cells, most of them hold buffers spread over the die, left 3,045 router markers against the kept wires
-# after the first pass, which visits every window of the die; the router took 117 minutes for its first
-# three passes and then stopped with DRT-1231 on a scan input beside a new buffer, a net that had kept its
-# wires, so that its run began again from the start. Without the setting every signal net loses its wires
-# and is routed again from its guides, in about the time of the first detailed route (run E2).
-set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
+# With ECO_KEEP_WIRES set, every other net keeps its wiring. On the top of run T9 (run E2) that left far
+# fewer router markers after the first pass (3,376 against 18,732), but the third pass stopped with
+# DRT-1231 on a scan input beside a new buffer, a net that had kept its wires, and the router's run then
+# begins again from the start. By default every signal net loses its wires and is routed from its guides.
+set keep_wires [setting_on ECO_KEEP_WIRES]
 set kept {}
 set changed 0
 set new_nets 0
@@ -250,7 +252,8 @@ proc find_object {kind name} {
 
 # detailed routing
 # A DRT-1231 stop (a pin without an access point) can name nets that kept their wires. Those nets lose
-# their wires too, and the router runs again, at most three times.
+# their wires too, and the router runs again, at most three times. Without kept wires a run again would
+# repeat the same route, so the stop ends the stage.
 for {set run 1} {1} {incr run} {
   set start [clock seconds]
   set route_output ""
@@ -260,7 +263,7 @@ for {set run 1} {1} {incr run} {
   if {!$failed} {
     break
   }
-  if {$run == 3 || ![string match *DRT-1231* $message$route_output]} {
+  if {$run == 3 || !$keep_wires || ![string match *DRT-1231* $message$route_output]} {
     error $message
   }
   set nets {}

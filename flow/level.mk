@@ -158,7 +158,7 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 
 # post-route repair on extracted parasitics, at a level that names an ECO_SCRIPT
 # The routed database is extracted by final.tcl in a session of its own, because extraction drops the
-# router's patches, which the repair's database keeps for the nets that keep their wires.
+# router's patches, which the repair's database keeps where nets keep their wires (ECO_KEEP_WIRES).
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
   ECO_KEEP_WIRES
 $(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/final.tcl flow/load.tcl \

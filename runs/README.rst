@@ -303,6 +303,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - 132.26 mW at TT
      - `Top timing repair <t8_top_repair.rst>`_
+   * - W3
+     - ``ccf_tile``
+     - ``signoff run --only power`` on the tile of run T5 with ``[power] corner = "SS"`` (a copy of the configuration)
+     -
+     -
+     -
+     -
+     -
+     - 3.561 mW at SS, 1.202 mW of it leakage
+     - `Post-route repair of the top <e2_post_route.rst>`_
    * - E1
      - ``ccf_tile``
      - ``flow/eco.tcl`` on the routed tile of run T5, then ``signoff run --only timing,routing,drc``

@@ -37,8 +37,17 @@ equivalence, crossings, the gate-level bench and parasitics, and misses on
 setup (-96.4 ps on 25 endpoints, mostly the stall into the grid memories,
 whose clock trees arrive early after routing), hold (-17.4 ps at FF on 41 scan
 paths), 12 slew pins and one capacitance pin, and port-register skew at FF
-(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. A repeat from T8's placement with the present scripts (run T9, checked only for slack, clocks and electrical in run F10) gave setup -82.6 ps on 33 endpoints, hold -8.3 ps at FF, two slew pins and passing clocks. Every miss of F9 stands in `signoff/pending`. A clean `make signoff` from an
-empty build folder has not been run at this commit.
+(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. A repeat from T8's placement with the present scripts (run T9, checked only for slack, clocks and electrical in run F10) gave setup -82.6 ps on 33 endpoints, hold -8.3 ps at FF, two slew pins and passing clocks. Every miss of F9 stands in `signoff/pending`.
+
+The top's flow now ends with a post-route repair stage (`make ccf_top-eco`),
+which counts the macro clock trees again on extracted parasitics and repairs
+slew, setup and hold before the signal nets are routed again. On T9 it added
+50 delay stages, and in its own session the grid memories' setup paths met,
+leaving port paths at -26.7 ps (run E2). The tile rebuilt from an empty
+build folder (run C1) is byte for byte the tile of T5 and passes every
+sign-off check but the record, whose tile rows are now rewritten. A clean
+`make signoff` of the top from an empty build folder has not been run at
+this commit.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -57,7 +66,7 @@ empty build folder has not been run at this commit.
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
 | clock skew, top and tiles | 100 ps | 198.6 ps at SS, 142.4 ps at FF on the routed top of T8 (open; T6: 172.1, 105.0); port skew 47.4 ps at FF (open) | own check, F9 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
-| power at TT over the workload's stream | reported | tile 3.06 mW; top 132.3 mW with the tiles at that figure | W1, W2 |
+| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.3 mW with the tiles at that figure; SS: tile 3.56 mW (top not run) | W1, W2, W3 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
@@ -81,7 +90,8 @@ tile and on the synthesized top.
 
 The flow runs one level's stages with `make ccf_tile-STAGE` or
 `make ccf_top-STAGE` (synth, floorplan, pdn, global, place, cts, route,
-final, gds, views, handoff). Each stage saves a database under
+eco, final, gds, views, handoff). The eco stage, the post-route repair, runs
+at the top only. Each stage saves a database under
 `build/LEVEL/` and reruns only when the content of its inputs changes. The
 top reads the routed tile's views. `make handoff` builds the GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
