@@ -318,7 +318,8 @@ Findings
        parasitics (specification, section Post-route repair): on the top
        of run T9 it added 50 stages and took one out, and the grid
        memories' setup paths met in its session (run E2).
-     - Run E2 in the flow's session; sign-off on it in run F11.
+     - Run F11 on the repaired top of run E2: setup -2.1 ps on one test
+       port path (E4), no memory or tile path among the misses.
    * - V2
      - The register target is the 90th percentile of the leaves, the tree
        builder adds delay buffers between gated and free branches, and the
@@ -343,7 +344,7 @@ Findings
      - Repair at global route takes 20% margins, and the post-route
        repair repairs slew and capacitance again on extracted parasitics
        with 20% margins (run E2).
-     - Run F11.
+     - Run F11: electrical passes.
    * - V5
      - Clock gates on long leaf nets see up to 87.8 ps of clock slew at TT
        (u_regs/u_command_gate), since the leaf split counts only register
@@ -421,9 +422,12 @@ Findings
        measures each macro against the mean again on the repaired and
        extracted top.
      - minor
-     - Open. The clock arrivals of the sign-off run on the repaired top
-       show it.
-     - Run F11.
+     - A second recount, on the extraction of the repaired and rerouted
+       top, found every memory within 12.1 ps of its aim at SS and every
+       tile within 15.9 ps at either corner, and added one stage (tile 5).
+       The stage itself does not repeat that measurement.
+     - Run E2c (the recount's session); the own clock skew check passes
+       on E2 (86.0 ps at SS, 83.7 ps at FF).
    * - E6
      - The comments of the configuration, the script and the make file
        said that only the changed nets are routed again, while the stage

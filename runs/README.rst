@@ -283,6 +283,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - die 224,410
      - `Top timing repair <t8_top_repair.rst>`_
+   * - E2
+     - ``ccf_top``
+     - ``flow/eco.tcl`` (commit 5ec63dc's steps) on the routed top of run T9, with its patch routed again with every signal wire destroyed; figures from the repair's session, func, new nets unextracted
+     - -26.7
+     - -53.8
+     - +20.0 at FF (flow)
+     - 
+     - see the record
+     - 732 cells added
+     - `Post-route repair of the top <e2_post_route.rst>`_
+   * - F11
+     - ``ccf_top``
+     - ``signoff run --only slack,clocks,electrical`` on the top of run E2 (copy of the configuration naming E2's files)
+     - -2.1
+     - -0.002 ns (1 endpoint)
+     - +6.5 at FF, +14.3 at SS
+     - 
+     - not run
+     - die 224,410
+     - `Post-route repair of the top <e2_post_route.rst>`_
    * - W1
      - ``ccf_tile``
      - ``signoff run --only power`` on the tile of run T5, power over the workload's stream

@@ -64,3 +64,92 @@ setup moved from the grid memories to port paths:
    * - slew and capacitance violations
      - 2, 0
      - 0, 0
+
+Routing and sign-off
+--------------------
+
+E2a routed first with the unchanged nets keeping their wires: 3,376
+markers after the first pass, 217 after the second, then DRT-1231 in the
+third on ``u_calibrate/g_channel\[0\].g_lane\[1\].level_q\[1\]$_SDFF_PP0_/SI``,
+a net that had kept its wires. The stage took that net's wires and began the
+route again, and the run was stopped there. E2b destroyed every
+signal wire of E2a's patch and routed from the guides: 18,732 markers after
+the first pass, 2,282 after the third, none at the end, 141 minutes and
+18.6 GB peak, with two malloc arenas (run T9's route of the same top took 72
+minutes without that setting).
+
+Sign-off on E2b (run F11, slack, clocks and electrical only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - T9 / F10
+     - E2b / F11
+   * - setup, func SS
+     - -82.6 ps, 33 endpoints
+     - -2.1 ps, 1 endpoint (``scan_in[21]`` to tile 10's ``scan_in[1]``)
+   * - setup, func TT and FF
+     - 
+     - +89.3 ps, +134.1 ps
+   * - hold, func and shift
+     - -8.3 ps at FF, 15 endpoints
+     - +14.3 ps SS, +13.4 ps TT, +6.5 ps FF
+   * - setup, shift SS
+     - 
+     - +470.1 ps
+   * - slew and capacitance (electrical)
+     - 2 pins over 320 ps
+     - pass
+   * - clocks (port skew, clock slew)
+     - pass
+     - pass, port skew 44.2 ps against 47.05, clock slew 22.9 ps
+
+The one miss is a test port in func mode, which the locked limits time with
+40% of the period::
+
+                              0.3764    1.0598 v input external delay
+     1    2.5186    0.0163    0.0042    1.0641 v scan_in[21] (in)
+     1    7.7215    0.0113    0.0182    1.0823 v input187/Y (BUFx12f_ASAP7_75t_SL)
+     2   27.8706    0.0123    0.0315    1.1138 v wire12281/Y (BUFx16f_ASAP7_75t_SL)
+     1    7.7217    0.0266    0.1204    1.2342 v wire12280/Y (BUFx16f_ASAP7_75t_SL)
+     1    2.4548    0.0115    0.0320    1.2662 v wire12279/Y (BUFx16f_ASAP7_75t_SL)
+     1   26.2341    0.0122    0.0205    1.2867 v wire21743/Y (BUFx16f_ASAP7_75t_SL)
+     1    7.7223    0.0210    0.0924    1.3791 v wire12857/Y (BUFx12f_ASAP7_75t_SL)
+                    0.0340    0.0095    1.3886 v g_tile[10].u_tile/scan_in[1] (ccf_tile)
+
+Two segments take 120 and 92 ps, over 142 and 115 um between their buffers.
+Sizing cannot shorten them, and the stage's setup repair does not buffer.
+
+The own checks on E2b, with each tile's SPEF by instance, gave a ``clk``
+latency spread of 86.0 ps at SS and 83.7 ps at FF (T8: 198.6 and 142.4 ps),
+and flat setup at SS of -29.2 ps on two scan inputs timed in func mode
+(``g_tile[10].u_tile/u_capture/data_q[22]`` SI behind ``scan_in[21]``, and
+``u_calibrate/g_channel[1].g_lane[1].partial_q[15]`` SI at -8.4 ps), with
+the stall into every tile clock-gate enable at +0.4 ps and flat hold at FF
++6.5 ps. The flat path into tile 10 is 27 ps worse than sign-off's reading of
+it through the tile's view.
+
+A second recount (run E2c, the stage's recount on E2b's own extraction)
+found every memory within 12.1 ps of its aim at SS and every tile within
+15.9 ps at either corner, and added a single stage (tile 5)::
+
+    eco: macro clock recount, 1 stages added, 0 removed; macro registers up to 35.1 ps from the registers' mean before, 31.6 ps expected after
+
+Not checked
+-----------
+
+F11 left out DRC, routing, LVS, IR, power, the gate-level bench and the
+rest, so E2b is not signed off. The stage in its committed form (with the
+review's changes E1 to E3 and E7) has been run only on the tile, up to
+detailed routing, and not through make on the top. The shift-mode flat
+timing was not run on E2b; it was stopped to free memory.
+
+Other runs
+----------
+
+Run W3 is ``signoff run --only power`` on the tile of run T5 with a copy of
+``signoff/ccf_tile.toml`` that sets ``[power] corner = "SS"``. Over the
+stream window the tile takes 3.561 mW at SS, 1.202 mW of it leakage, against
+3.059 mW and 0.168 mW at TT (run W1). The split by unit, from ``tests/unit_power.py``,
+is in the specification, section Power.

@@ -41,9 +41,13 @@ paths), 12 slew pins and one capacitance pin, and port-register skew at FF
 
 The top's flow now ends with a post-route repair stage (`make ccf_top-eco`),
 which counts the macro clock trees again on extracted parasitics and repairs
-slew, setup and hold before the signal nets are routed again. On T9 it added
-50 delay stages, and in its own session the grid memories' setup paths met,
-leaving port paths at -26.7 ps (run E2). The tile rebuilt from an empty
+slew, setup and hold before the signal nets are routed again. Applied to T9
+(run E2) it added 50 delay stages to the macro clock trees and 682 repair
+cells, and sign-off's slack, clocks and electrical checks on the result (run
+F11) gave setup -2.1 ps on one endpoint (the test port `scan_in[21]` into
+tile 10, timed in func mode with 40% of the period), hold met at every
+corner (+6.5 ps at FF), no slew or capacitance miss and port skew 44.2 ps
+against 47.05. The other checks were not run on E2. The tile rebuilt from an empty
 build folder (run C1) is byte for byte the tile of T5 and passes every
 sign-off check but the record, whose tile rows are now rewritten. A clean
 `make signoff` of the top from an empty build folder has not been run at
@@ -51,9 +55,9 @@ this commit.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -96.4 ps (open) | F7, F9 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top -17.4 ps (open; -3.8 ps at SS) | F7, F9 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top hold -17.4 ps at FF (open) | F7, F9 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top -96.4 ps (F9, open), -2.1 ps after the post-route repair (F11, one endpoint, open) | F7, F9, F11 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top -17.4 ps (F9, open), +6.5 ps after the post-route repair (F11) | F7, F9, F11 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top hold -17.4 ps at FF (F9, open), +470.1 ps setup and +6.5 ps hold after the post-route repair (F11) | F7, F9, F11 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
 | mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, M1 |
@@ -64,7 +68,7 @@ this commit.
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
-| clock skew, top and tiles | 100 ps | 198.6 ps at SS, 142.4 ps at FF on the routed top of T8 (open; T6: 172.1, 105.0); port skew 47.4 ps at FF (open) | own check, F9 |
+| clock skew, top and tiles | 100 ps | 86.0 ps at SS, 83.7 ps at FF after the post-route repair (E2; T8: 198.6, 142.4); port skew 44.2 ps against 47.05 (F11; F9: 47.4) | own check, F11 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
 | power over the workload's stream | reported | TT: tile 3.06 mW, top 132.3 mW with the tiles at that figure; SS: tile 3.56 mW (top not run) | W1, W2, W3 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
@@ -111,8 +115,8 @@ several hours.
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
 | layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the routed top of T8: setup -96.4 ps, hold -23.2 ps, stall -75.6 ps (T6: -94.3, -32.4, -34.6); shift setup passes |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | fail on the routed top of T8: 198.6 ps at SS, 142.4 ps at FF (T6: 172.1, 105.0) |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the top of E2 (after the post-route repair): setup -29.2 ps on two scan inputs timed in func mode, stall +0.4 ps, hold +6.5 ps (T8: -96.4, -75.6, -23.2); shift not run on E2 |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of E2: 86.0 ps at SS, 83.7 ps at FF (T8: 198.6, 142.4) |
 | Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner; on the top of V2, pass at SS, TT and FF with views written by the `flow/views.tcl` of commit ccd08db (the earlier FF view held 214.5 ps as the falling clock tree minimum against 341.7 ps in the layout) |
 | power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of run W1; needs both levels' sign-off folders from one `make signoff` |
 | surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
