@@ -319,7 +319,8 @@ Findings
        of run T9 it added 50 stages and took one out, and the grid
        memories' setup paths met in its session (run E2).
      - Run F11 on the repaired top of run E2: setup -2.1 ps on one test
-       port path (E4), no memory or tile path among the misses.
+       port path (E4), no memory or tile path among the misses; run F12
+       after the second round: slack, clocks and electrical pass.
    * - V2
      - The register target is the 90th percentile of the leaves, the tree
        builder adds delay buffers between gated and free branches, and the
@@ -413,10 +414,9 @@ Findings
        remove.
      - moderate
      - Kept timed: the locked limits give the test ports a 40% budget in
-       func mode. The hop from the port to tile 10 (six buffers, with
-       segments of up to 142 um) must be made shorter or its long wires
-       split.
-     - Run E2 (open).
+       func mode. The stage's second round splits wires over 40 um on the
+       paths within its setup margin, four of them on this path.
+     - Run F12: setup +10.9 ps at SS on the top of run E2c.
    * - E5
      - The recount's expected spread (31.2 ps) is arithmetic, and no step
        measures each macro against the mean again on the repaired and

@@ -908,9 +908,9 @@ the post-route repair (section Post-route repair).
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-The top's routed database is repaired once more, as a stage of the flow
-(``make ccf_top-eco``, ``flow/eco.tcl``), on parasitics extracted from it in a
-session of its own:
+The top's routed database is repaired in two more rounds, as a stage of the
+flow (``make ccf_top-eco``, ``flow/eco.tcl``), each on parasitics extracted in a
+session of its own. The first round takes these steps:
 
 1. The macro clock trees are counted again. Each tile and memory takes the
    number of delay stages, added ahead of its own clock buffer or taken out,
@@ -926,12 +926,28 @@ session of its own:
 5. Global routing of the changed nets, then detailed routing of every signal
    net from its guides, and filler.
 
+The second round repeats them on the first round's extraction with a hold
+margin of 10 ps, and after the setup sizing splits every wire longer than
+40 um between a driver and a load on a path within the setup margin by a
+BUFx12f at its middle, then sizes again. Its patch is small, so the unchanged
+nets keep their wires, and only the changed nets are routed.
+
 On the routed top of run T9 the recount found the grid memories 117 to 131 ps
 early at SS and 61 to 67 ps at FF, the calibration memories 45 to 60 ps at SS,
 and the tiles between 15 ps late and 67 ps early; it added 50 stages and took
-one out (run E2). Nets that the repair adds carry no wire in its session,
-since a placement estimate read ahead of the SPEF stops the resizer
-(EST-0104).
+one out (run E2). After routing, sign-off read setup -2.1 ps on a single
+endpoint, a test port into tile 10 whose routed segments of 142 and 115 um
+sizing cannot shorten (run F11). On that round's extraction every memory
+stood within 12.1 ps of its aim at SS and every tile within 15.9 ps at
+either corner, and the second round added one stage, split four wires of
+that path, and added three buffers for slew and one for hold (run E2c). Sign-off's slack, clocks
+and electrical checks then passed, with setup +10.9 ps at SS and hold
++12.2 ps (run F12).
+
+Nets that the repair adds carry no wire in its session, since a placement
+estimate read ahead of the SPEF stops the resizer (EST-0104). A split
+therefore reads worse there than it is, because the cut net keeps its
+extracted network to the far load.
 
 Routing only the changed nets, with every other net keeping its wires, was
 tried first on the same patch of 732 cells, most of them hold buffers spread
@@ -939,10 +955,10 @@ over the die. After the router's first pass, which visits every window of the
 die, 3,376 markers were left, against 18,732 when every signal net is routed
 again, but the third pass stopped with DRT-1231 (a scan input without an
 access point beside a new buffer, on a net that had kept its wires), and the
-router's run then begins again from the start. The stage therefore routes
-every signal net again from its guides by default. With ``ECO_KEEP_WIRES``
-set it keeps the unchanged nets' wires, and a DRT-1231 stop takes the wires
-of the named nets too and runs the router again. Both routes of run E2 ran
+router's run then begins again from the start. The first round therefore
+routes every signal net again from its guides. The second round's patch of 9
+cells kept the wires of 71,794 nets and routed clean in 53 minutes; a DRT-1231
+stop there takes the wires of the named nets too and runs the router again. Both routes of run E2 ran
 with two malloc arenas (``MALLOC_ARENA_MAX=2``), which may have slowed the
 router (run T9's first route of the same top took 72 minutes without it), so
 their times are not taken as the flow's.

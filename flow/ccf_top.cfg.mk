@@ -56,12 +56,15 @@ export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl
 export ROUTE_DETAIL_SCRIPT := flow/route_top_detail.tcl
 
-# post-route repair on extracted parasitics: the macro clock trees recounted, then setup, hold, slew and
-# capacitance repaired with margins, and every signal net routed again from its guides
+# post-route repair on extracted parasitics, in two rounds: the macro clock trees recounted, setup, hold,
+# slew and capacitance repaired with margins and every signal net routed again; then, on that round's
+# extraction, wires longer than ECO_SPLIT_LENGTH um on paths within the setup margin split, with a smaller
+# hold margin, and only the changed nets routed again
 export ECO_SCRIPT := flow/eco.tcl
 export ECO_MACRO_CLOCKS := 1
 export ECO_SETUP_MARGIN := 20
 export ECO_HOLD_MARGIN := 20
+export ECO_FINAL_HOLD_MARGIN := 10
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
-export ECO_KEEP_WIRES := 0
+export ECO_SPLIT_LENGTH := 40

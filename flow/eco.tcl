@@ -173,6 +173,81 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 # Gate copies are left out too, since their nets' names do not come back from the SPEF.
 with_scan_enable_low {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning -repair_tns 100}
+# long wires on the paths within the setup margin split by a buffer at their middle, then sized
+# Setup repair sizes only, so a path that is slow for the length of its routed segments keeps them, as the
+# test port path into tile 10 did (two segments of 142 and 115 um, run E2). The repair's own session reads
+# such a split as worse, since the cut net keeps its extracted network.
+proc split_long_wires {margin limit_um buffer_cell round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # pairs of driver and load pins on the critical paths, collected while scan_en is held low; ports are
+  # left out, since each has a buffer beside it
+  set pairs [with_scan_enable_low {
+    set found {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [sta::time_ui_sta $margin] -scenes [sta::find_scene slow]] {
+      set terms {}
+      foreach pin [[$end path] pins] {
+        set term NULL
+        catch {set term [sta::sta_to_db_pin $pin]}
+        lappend terms [list $term $pin]
+      }
+      for {set i 1} {$i < [llength $terms]} {incr i} {
+        lappend found [list {*}[lindex $terms [expr {$i - 1}]] {*}[lindex $terms $i]]
+      }
+    }
+    set found
+  }]
+  set done {}
+  set count 0
+  foreach pair $pairs {
+    lassign $pair driver_term driver_pin load_term load_pin
+    if {$load_term eq "NULL" || $driver_term eq "NULL" || $load_term eq "" || $driver_term eq ""} {
+      continue
+    }
+    # a path lists its pins from the endpoint back
+    if {[$load_term getIoType] eq "OUTPUT" && [$driver_term getIoType] eq "INPUT"} {
+      lassign [list $load_term $load_pin $driver_term $driver_pin] driver_term driver_pin load_term load_pin
+    }
+    if {[$load_term getIoType] ne "INPUT" || [$driver_term getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver_name [[$driver_term getInst] getName]/[[$driver_term getMTerm] getName]
+    set load_name [[$load_term getInst] getName]/[[$load_term getMTerm] getName]
+    lassign [$load_term getAvgXY] ok lx ly
+    lassign [$driver_term getAvgXY] ok dx dy
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    set net [$load_term getNet]
+    # a load is split once, and only while the path's driver still drives it
+    set key $load_name
+    if {$distance < $limit_um || [dict exists $done $key] || [$net getSigType] eq "CLOCK" || \
+      [$driver_term getNet] ne $net} {
+      continue
+    }
+    dict set done $key 1
+    set x [expr {($lx + $dx) / 2.0 / $dbu}]
+    set y [expr {($ly + $dy) / 2.0 / $dbu}]
+    set stem eco_split${round}_[incr count]
+    if {[catch {insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins $load_pin \
+      -location [list $x $y] -buffer_name ${stem}_buffer -net_name ${stem}_net} message]} {
+      puts "eco: no split of [$net getName] to $load_name: $message"
+      incr count -1
+      continue
+    }
+    puts [format "eco: split %s to %s, %.1f um, at (%.1f, %.1f)" $driver_name $load_name $distance $x $y]
+  }
+  return $count
+}
+
+if {[info exists ::env(ECO_SPLIT_LENGTH)] && $::env(ECO_SPLIT_LENGTH) ne ""} {
+  set splits [split_long_wires $setup_margin $::env(ECO_SPLIT_LENGTH) BUFx12f_ASAP7_75t_SL 1]
+  tee -append -file $reports [list puts "eco: $splits long wires split"]
+  if {$splits} {
+    with_scan_enable_low {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -repair_tns 100}
+  }
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # legal placement of new and resized cells

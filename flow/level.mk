@@ -158,20 +158,29 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 
 # post-route repair on extracted parasitics, at a level that names an ECO_SCRIPT
 # The routed database is extracted by final.tcl in a session of its own, because extraction drops the
-# router's patches, which the repair's database keeps where nets keep their wires (ECO_KEEP_WIRES).
+# router's patches, which the repair's database keeps where nets keep their wires. The first round counts
+# the macro clock trees again and repairs, and every signal net is routed again; the second round, on the
+# first one's extraction, splits long wires on the remaining critical paths with a smaller patch, whose
+# unchanged nets keep their wires.
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
-  ECO_KEEP_WIRES
+  ECO_SPLIT_LENGTH ECO_FINAL_HOLD_MARGIN
 $(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/final.tcl flow/load.tcl \
   flow/macro_clock.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
+ECO_ENV = SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
+  ECO_MACRO_CLOCKS=$(ECO_MACRO_CLOCKS) CORNERS="slow fast" CLOCK_TREE_BUILT=1
 $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
-	mkdir -p $(@D)/extract
+	mkdir -p $(@D)/extract $(@D)/round1 $(@D)/extract1
 	STAGE_DIR=$(@D)/extract INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
-	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_MACRO_CLOCKS=$(ECO_MACRO_CLOCKS) ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	STAGE_DIR=$(@D)/round1 INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
+	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_KEEP_WIRES=0 ECO_SPLIT_LENGTH= $(ECO_ENV) \
+	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/round1/eco.log
+	STAGE_DIR=$(@D)/extract1 INPUT_DB=$(@D)/round1/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/final.tcl -log $(@D)/extract1/final.log
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/round1/$(DESIGN).odb INPUT_SPEF=$(@D)/extract1/$(DESIGN).spef \
+	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
 
 # extraction, netlist and DEF

@@ -303,6 +303,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - die 224,410
      - `Post-route repair of the top <e2_post_route.rst>`_
+   * - E2c
+     - ``ccf_top``
+     - second round of the post-route repair on run E2 (long wires split, hold margin 10 ps, unchanged nets keeping their wires)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 9 cells added
+     - `Post-route repair of the top <e2_post_route.rst>`_
+   * - F12
+     - ``ccf_top``
+     - ``signoff run --only slack,clocks,electrical`` on the top of run E2c
+     - +10.9
+     - 0
+     - +12.2
+     - 
+     - not run
+     - die 224,410
+     - `Post-route repair of the top <e2_post_route.rst>`_
    * - W1
      - ``ccf_tile``
      - ``signoff run --only power`` on the tile of run T5, power over the workload's stream

@@ -136,6 +136,51 @@ found every memory within 12.1 ps of its aim at SS and every tile within
 
     eco: macro clock recount, 1 stages added, 0 removed; macro registers up to 35.1 ps from the registers' mean before, 31.6 ps expected after
 
+Second round
+------------
+
+Run E2c repeated the stage on E2b with its own extraction, with a hold margin
+of 10 ps, the unchanged nets keeping their wires, and wires over 40 um on
+paths within the setup margin split by a buffer at their middle
+(``build/exp/e2/eco_split.tcl``, the committed ``flow/eco.tcl`` before the
+split became its setting ``ECO_SPLIT_LENGTH``)::
+
+    eco: split wire12857/Y to g_tile\[10\].u_tile/scan_in[1], 68.5 um, at (378.4, 229.6)
+    eco: split wire21743/Y to wire12857/A, 115.6 um, at (357.2, 169.3)
+    eco: split wire12281/Y to wire12280/A, 142.4 um, at (283.9, 79.2)
+    eco: split input187/Y to wire12281/A, 54.6 um, at (250.2, 13.6)
+    eco: 9 cells added, 7 resized, 0 removed
+    eco: 24 nets lose their wires, 9 new nets, 71794 nets keep their wires
+
+The route kept 71,794 nets' wires, took 54 minutes with 18.4 GB peak and
+ended with no marker, without DRT-1231. Sign-off's slack, clocks and
+electrical checks on it (run F12) passed every item but the pending row,
+which now describes nothing that fails::
+
+    FAIL  slack        36 of 37 items passed, 153 s
+            fail pending/*: nothing fails under the pending row ccf_top:slack: remove the row
+    figures: period_ns=0.941 setup_slack_ns=0.010919 hold_slack_ns=0.012215
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - T9 / F10
+     - E2b / F11
+     - E2c / F12
+   * - setup, func SS
+     - -82.6 ps, 33 endpoints
+     - -2.1 ps, 1 endpoint
+     - +10.9 ps
+   * - hold, worst corner
+     - -8.3 ps at FF
+     - +6.5 ps at FF
+     - +12.2 ps
+   * - electrical, clocks
+     - fail, pass
+     - pass, pass
+     - pass, pass
+
 Not checked
 -----------
 
