@@ -323,6 +323,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - die 224,410
      - `Post-route repair of the top <e2_post_route.rst>`_
+   * - F13
+     - ``ccf_top``
+     - ``signoff run`` on the top of run E2c with every check but drc, mutants and record; stopped for memory after 16 checks
+     - +10.9
+     - 
+     - +12.2
+     - 
+     - not run
+     - die 224,410
+     - `Post-route repair of the top <e2_post_route.rst>`_
+   * - F14
+     - ``ccf_top``
+     - ``signoff run --only`` routing, lvs, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults on the top of run E2c
+     - 
+     - 
+     - 
+     - 
+     - routing and LVS pass; DRC not run
+     - IR 0.91%
+     - `Post-route repair of the top <e2_post_route.rst>`_
    * - W1
      - ``ccf_tile``
      - ``signoff run --only power`` on the tile of run T5, power over the workload's stream
@@ -385,7 +405,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Top timing repair <t8_top_repair.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
-routed top of run T8. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+top of run E2c (T9 after both rounds of the post-route repair). The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

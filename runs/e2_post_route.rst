@@ -181,11 +181,29 @@ which now describes nothing that fails::
      - pass, pass
      - pass, pass
 
+The own checks on E2c all passed: flat setup at SS +1.1 ps in func (the stall
+into every tile clock-gate enable +1.1 ps) and +470.1 ps in shift, flat hold
+at FF +6.5 ps in both modes, and a ``clk`` latency spread of 87.9 ps at SS and
+83.3 ps at FF.
+
+Run F13 was ``signoff run`` on E2c with every check but drc, mutants and
+record; the kernel stopped it for memory after 16 of them (a flat-timing run
+beside it). Lock, size, design, placement, structure, crossings, equiv,
+bench, coverage, grid, macros, parasitics, electrical, corners, gatesim and
+rtl passed; slack failed only on the pending row that F12 had asked to
+remove, which was still in the file when F13 began. Run F14 took the checks
+that F13 had not reached: routing (no router violation), LVS by trace, IR
+(0.91%, against 2.0%), power, clocks, sdc, constrained and exceptions passed.
+Its levels check failed because no sign-off run of the tile had judged the
+tile's GDS in this build folder, so its power counts each tile only at its
+Liberty view (95.8 mW, not a figure of the design), and its goals check found
+no bench or area figure in a run without those checks.
+
 Not checked
 -----------
 
 F11 left out DRC, routing, LVS, IR, power, the gate-level bench and the
-rest, so E2b is not signed off. The stage in its committed form (with the
+rest, so E2b is not signed off. DRC was not run on E2c. The stage in its committed form (with the
 review's changes E1 to E3 and E7) has been run only on the tile, up to
 detailed routing, and not through make on the top. The shift-mode flat
 timing was not run on E2b; it was stopped to free memory.

@@ -17,11 +17,11 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the routed top of run T8 at the 58% outline (drawn with
-`flow/layout_boxes.py` and `flow/layout_image.py`, the commands of `make
-pictures`): twelve tiles in three rows of four in index order, the
-calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
-empty keep-out in the northeast corner.
+The picture shows the top of run E2c, after both rounds of the post-route
+repair, at the 58% outline (drawn with `flow/layout_boxes.py` and
+`flow/layout_image.py`, the commands of `make pictures`): twelve tiles in
+three rows of four in index order, the calibration SRAMs in the west strip,
+the grid SRAMs in the east strip and the empty keep-out in the northeast corner.
 
 ## Status
 
@@ -49,6 +49,9 @@ round splits long wires on the remaining critical paths and routes only the
 changed nets. On E2 (run E2c) it split four wires of that path, and
 sign-off's slack, clocks and electrical checks passed: setup +10.9 ps at SS,
 hold +12.2 ps at FF, port skew 43.8 ps against 47.05 (run F12).
+On E2c the other checks that were run pass too, among them routing, LVS by
+trace, IR drop (0.91%), equivalence, crossings, the gate-level bench and the
+own flat timing and skew checks (runs F13 and F14); DRC was not run there.
 E2 and E2c were built by scripts equal to the stage's steps, not by make,
 and the two rounds have not yet run as one stage of the flow. What is still
 open stands in `signoff/pending`.
@@ -74,7 +77,7 @@ this commit.
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
-| clock skew, top and tiles | 100 ps | 86.0 ps at SS, 83.7 ps at FF after the post-route repair (E2; T8: 198.6, 142.4); port skew 43.8 ps against 47.05 (F12; F9: 47.4) | own check, F12 |
+| clock skew, top and tiles | 100 ps | 87.9 ps at SS, 83.3 ps at FF after the post-route repair (E2c; T8: 198.6, 142.4); port skew 43.8 ps against 47.05 (F12; F9: 47.4) | own check, F12 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
 | power over the workload's stream | reported | TT: tile 3.06 mW, top 132.3 mW with the tiles at that figure; SS: tile 3.56 mW (top not run) | W1, W2, W3 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
@@ -121,8 +124,8 @@ several hours.
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
 | layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fail on the top of E2 (after the post-route repair): setup -29.2 ps on two scan inputs timed in func mode, stall +0.4 ps, hold +6.5 ps (T8: -96.4, -75.6, -23.2); shift not run on E2 |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of E2: 86.0 ps at SS, 83.7 ps at FF (T8: 198.6, 142.4) |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | pass on the top of E2c: func setup +1.1 ps, stall +1.1 ps, hold +6.5 ps; shift setup +470.1 ps, hold +6.5 ps (T8: setup -96.4, stall -75.6, hold -23.2) |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of E2c: 87.9 ps at SS, 83.3 ps at FF (T8: 198.6, 142.4) |
 | Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner; on the top of V2, pass at SS, TT and FF with views written by the `flow/views.tcl` of commit ccd08db (the earlier FF view held 214.5 ps as the falling clock tree minimum against 341.7 ps in the layout) |
 | power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of run W1; needs both levels' sign-off folders from one `make signoff` |
 | surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
