@@ -370,8 +370,16 @@ Findings
      - Only the M5 pitch of the top's grid is derived. The M6 to M9 straps
        and the memory straps have no derivation against their share.
      - minor
-     - Open.
-     - Run F9 (IR drop).
+     - The specification, section Power grid, derives each layer of the
+       top's grid from the currents of run W2 and gives it a share of the
+       top's 14 mV. The shares add up to 13.5 mV to a channel cell, 8.5 mV
+       to a memory pin and 6.0 mV to a tile's M6 strap. No layer took more
+       than its share in run F14, where the M7 straps over the memories
+       reached theirs. In run F9 an M6 strap in a row channel took 2.0 mV
+       against 1.5 mV. The grid is unchanged.
+     - ``tests/grid_drop.py`` on run F14 (worst path 6.39 mV on VSS) and
+       sign-off's IR check in run F14 (0.88% on VDD, 0.91% on VSS). Run F14
+       counts each tile at zero, so the tile path rests on run F9.
    * - V9
      - No level times the tile under the top's M6 and M7 wires, so their
        coupling to the tile's clock tree is counted by neither level.
@@ -403,10 +411,21 @@ Findings
        by name (STA-1650), so their registers enter the registers' mean
        without wires, and setup repair could copy more gates.
      - moderate
-     - Setup repair in the stage takes ``-skip_gate_cloning``. The copies'
-       names are still lost in the SPEF, and the stage does not stop on an
+     - Setup repair in the stage takes ``-skip_gate_cloning``. The cause of
+       the lost names is in the SPEF that the flow writes: each copy's
+       output net (``clonenet_1_u_calibrate/data_clk[4]`` and the like)
+       and the copy itself (``clone_1_u_calibrate/g_gate[4].u_gate/u_icg``)
+       keep the slash of the source's name unescaped in the name map,
+       while the tree nets below are written with ``\/``, so the reader
+       looks for them in an instance that does not exist.
+       The nets are the short roots from each copy to its first tree
+       buffer. Renaming the copies and their nets without the slash where
+       they are made is not done, and the stage does not stop on an
        unannotated net.
-     - Open for the names; run E2 (77 warnings a corner).
+     - Open for the names; run E2 (77 warnings a corner), read in the SPEF
+       of run E2c. Sign-off extracts its own parasitics and is not
+       affected, but the own flat timing and skew checks read the flow's
+       SPEF and take those roots without wires.
    * - E4
      - The tiles' ``scan_in`` pins carry unconditional setup arcs, so in
        func mode ``scan_in[21]`` to tile 10's ``scan_in[1]`` stays at

@@ -7,12 +7,12 @@ the trigger ASIC as a single block, once per chip. The ports and registers
 are described in the interface description, and the function in the
 specification.
 
-Figures that come from a layout are taken from the last routed top (run V2)
-and the last routed tile (run R1), as named in each table. The tile will be
-resized to 58% utilization (specification, section Die outline at 58% tile
-utilization), which moves the outline, the keep-out and the pin positions, so
-every such figure is stated once, in the tables below, and is replaced from
-the final layout.
+Figures that come from a layout are taken from the routed top of run E2c
+and the routed tile of run T5, as named in each table, and are printed by
+``flow/integration_figures.py``. The clock insertion delays and the margins of
+the views are still from run V2, because the top of run E2c has no Liberty
+views. Run V2 is the top at its earlier outline of 617.058 x 386.100 um,
+without timing repair after its clock tree.
 
 Outline and keep-out
 --------------------
@@ -23,7 +23,8 @@ stream faces west toward the link deframer, the output stream faces east
 toward the event builder, and the bus, clocks, resets and test ports face
 south.
 
-The northeast corner is a keep-out for the chip's process monitor. The macro
+The northeast corner is a keep-out for the chip's process monitor, 15% of
+the width at the east edge by 25% of the height at the north edge. The macro
 has no cell and no wiring on M1 to M7 inside it, and its abstract leaves it
 open on those layers and on the threshold-voltage layers. The macro's own M8
 and M9 supply straps cross it.
@@ -32,20 +33,15 @@ and M9 supply straps cross it.
    :header-rows: 1
 
    * - figure
-     - run V2
-     - at 58% tile utilization
+     - run E2c
    * - outline (um)
-     - 617.058 x 386.100
-     - 598.9 x 374.8
+     - 598.806 x 374.760
    * - keep-out, x (um)
-     - 524.499 to 617.058
-     - 15% of the width at the east edge
+     - 508.985 to 598.806
    * - keep-out, y (um)
-     - 289.575 to 386.100
-     - 25% of the height at the north edge
+     - 281.070 to 374.760
    * - tile outline (um)
-     - 111.942 x 112.320 (run R1)
-     - 108.1 x 108.5
+     - 108.054 x 108.540 (run T5)
 
 Pins
 ----
@@ -60,45 +56,45 @@ along the edge, from the origin.
    * - edge
      - layer
      - pins
-     - position (um, run V2)
+     - position (um, run E2c)
    * - west
      - M4
      - ``s_axis_tdata[127:0]``, bit 0 lowest
-     - y = 24.30 to 365.68
+     - y = 24.20 to 353.39
    * - west
      - M4
      - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
-     - y = 368.36, 371.05, 373.74
+     - y = 355.98, 358.57, 361.16
    * - east
      - M4
      - ``m_axis_tdata[63:0]``, bit 0 lowest
-     - y = 22.14 to 88.67
+     - y = 22.04 to 82.52
    * - east
      - M4
      - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
-     - y = 89.72, 90.78, 91.84
+     - y = 83.48, 84.44, 85.40
    * - south
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[24:0]``, bit 0 westmost
-     - x = 45.61, 54.06, then 62.51 to 265.26
+     - x = 45.32, 53.48, then 61.64 to 257.48
    * - south
      - M5
      - ``clk``, ``rst_n``
-     - x = 275.87, 276.06
+     - x = 268.09, 268.28
    * - south
      - M5
      - ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``htrans``, ``hwrite``,
        ``hsize``, ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hrdata``,
        ``hreadyout``, ``hresp``, in this order
-     - x = 279.61 to 448.96
+     - x = 271.79 to 436.43
    * - south
      - M5
      - ``scan_out[24:0]``, bit 0 westmost
-     - x = 457.16 to 511.31
+     - x = 443.48 to 496.48
    * - top
      - M9
      - ``VDD``, ``VSS`` (section Supply)
-     - straps across the whole height
+     - straps across the height
 
 Clocks
 ------
@@ -145,9 +141,6 @@ mean insertion delay ahead of the chip registers that exchange data with it.
      - 126 to 160
      - 101 to 124
      - 86 to 103
-
-The spread of ``clk`` in run V2 is that of a top without timing repair after
-its clock tree, and it will narrow in the final layout.
 
 Port budgets
 ------------
@@ -235,21 +228,22 @@ is the inverse of its input when its length is odd.
    * - chain
      - clock
      - ports
-     - flops
+     - flops (run E2c)
    * - c = 0 to 23
      - ``clk``
      - ``scan_in[c]`` to ``scan_out[c]``
-     - 191 of the top, then 2,170 or 2,171 of tile c/2, chain c mod 2
+     - 2,364, or 2,365 on chain 1, of which 193 or 194 are the top's and
+       the rest tile c/2's chain c mod 2 (2,170 for even c, 2,171 for odd c)
    * - 24
      - ``hclk``
      - ``scan_in[24]`` to ``scan_out[24]``
-     - 97
+     - 94
 
 Supply
 ------
 
 The macro has one supply pair, ``VDD`` and ``VSS``. Its pins are its M9
-straps, which run across the whole height of the macro. The chip feeds them
+straps, which run across the height of the macro. The chip feeds them
 on M9, with its own M9 straps continued onto the same tracks or with bumps
 landed on them. The macro's M8 straps are internal and meet its M9 straps by
 its own vias, so the chip's M8 stops at the macro's edge.
@@ -258,16 +252,17 @@ its own vias, so the chip's M8 stops at the macro's edge.
    :header-rows: 1
 
    * - figure
-     - run V2
+     - run E2c
    * - M9 strap width
      - 1.6 um
    * - ``VSS`` strap x (left edge)
-     - 10.28 + 40 k um for k = 0 to 15, and 154.836, 276.676, 398.516 um
+     - 17.389 + 40.96 k um for k = 0 to 14
    * - ``VDD`` strap x (left edge)
-     - 13.48 + 40 k um for k = 0 to 15, and 151.636, 273.476, 395.316 um
-   * - strap length
-     - y = 1.071 to 385.029 um (the three pairs over the tile columns from
-       y = 5.28 um)
+     - 20.589 + 40.96 k um for k = 0 to 14
+   * - ``VSS`` strap length
+     - y = 0.600 to 373.689 um
+   * - ``VDD`` strap length
+     - y = 1.071 to 373.689 um
 
 The static drop limit of 3% per rail is the macro's, counted from its M9
 pins, and is shared as 1% inside each tile and 2% in the top's own grid.
@@ -355,7 +350,7 @@ macro's clock insertion delay.
      - 24.0
 
 The setup and hold arcs also count the delay of the ``BUFx4_ASAP7_75t_L``
-assumed at each input (2 ps at SS on a tile input, run R1), which the chip's
-own driver then repeats. The view's setup arc on ``rst_n`` follows from the
-bound on its path to the synchronizer and is no setup relation, so the chip
-times ``rst_n`` as an asynchronous input.
+assumed at each input, which the chip's own driver then repeats. The view's
+setup arc on ``rst_n`` follows from the bound on its path to the synchronizer
+and is no setup relation, so the chip times ``rst_n`` as an asynchronous
+input.

@@ -608,65 +608,253 @@ for the same reason.
 Power grid
 ----------
 
-The tile has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch and
-M6 straps 0.288 um wide at a 5.4 um pitch, which are its supply pins. The
-top's grid is sized from the current of each region. In run F4 the top drew
-82.3 mW at TT, 117.6 mA on each supply net, of which the twelve memories
-took 53.5 mW (65%) from about 1% of the die, the tiles 18.7 mW and the top's
-own cells 10.1 mW. The static drop limit of 3% is shared as 1% inside a tile
-and 2% (14 mV on each net) at the top, counted from the top's M9 straps,
-which are its supply pins.
+The tile has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch and M6
+straps 0.288 um wide at a 5.4 um pitch, which are its supply pins. The static
+drop limit of 3% is shared as 1% inside a tile and 2% (14 mV on each net) at
+the top, counted from the top's M9 straps, which are its supply pins.
 
-.. list-table::
+The top's grid is placed from the floorplan that the database holds. In the
+strips and channels, M5 straps 0.12 um wide at a 2.7 um pitch feed the M1 and
+M2 rails, and M6 and M7 straps 0.288 um wide at a 10.8 um pitch join them to
+M8. M8 straps 1.6 um wide stand on the calibration memories' pitch of 10.8 um,
+with a VDD and VSS pair across the middle of each of them. M9 straps 1.6 um
+wide stand 40.96 um apart, a whole division of the span between the two memory
+columns, with a pair over each column. Over each tile, three M7 straps a third
+of the tile width apart (36.02 um) run from M8 down to the tile's M6 straps.
+Over each memory, M5 straps 0.408 um wide at a 1.2 um pitch cross every M4
+supply pin, and M6 straps (2.16 um pitch) and M7 straps (0.544 um wide, 1.6 um
+pitch) rise to the M8 strap across it. Pitches are given for one net, and each
+VDD strap has its VSS strap beside it.
+
+In run W2 the top drew 132.3 mW at TT, 188.9 mA on each net. Each calibration
+memory took 4.22 mW (6.02 mA), each grid memory 5.0 mW (7.14 mA) and each tile
+3.06 mW (4.37 mA). The remaining 41.8 mW of the top's cells was spread over
+the west strip (15.7 mW), the two row channels (13.3 mW), the east strip (8.4
+mW), the column channels (2.6 mW), the south strip (1.1 mW) and the channel
+crossings (0.7 mW). The densest region outside the memories is the row channel
+between tile rows 0 and 1, with 2.16 mA between the M9 straps at x = 61.6 and
+102.6 um. The memory figures rest on the kit's abstract memory model and are
+estimates.
+
+The sheet resistances are those that sign-off takes from the kit. The
+technology LEF states none, so they come from the platform's layer table
+(``setRC.tcl``, which the flow loads), taken at each layer's minimum width:
+1.268 (M1), 0.832 (M2), 0.487 (M4), 0.463 (M5), 0.380 (M6) and 0.401 ohm per
+square (M7). Sign-off counts M8 and M9 at 0.401 ohm per square as well. A cut
+has 17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3
+ohm on V8.
+
+In the hand model each strap is a line with an even load, fed at its crossings
+with the layer above, which gives I R / 8 between two feeds and I R / 2 for an
+end fed from one side. Sign-off draws a macro's current at fixed points. A
+memory draws at the middle of each of its M4 pins, and a tile at the middle of
+each of its M6 straps, under the middle one of its three M7 straps. The rows
+for the M8 strap across a memory, a memory's M4 pins and the straps over a
+tile follow these points, and the other rows take an even load. The measured
+figure is the step on the layer along the worst path to a pin of each kind,
+the worse of VDD and VSS, from ``tests/grid_drop.py`` on run F14 (sign-off on
+the routed top of run E2c). Run F14 counted every tile at zero, so the tile
+rows come from run F9 (sign-off on the routed top of run T8, with the same
+grid and each tile at 1.515 mW), doubled to the 3.06 mW of run W2.
+
+.. list-table:: Top grid against its share of 14 mV, currents of run W2, measured in run F14
    :header-rows: 1
+   :widths: 30 9 9 14 10 14 9
 
-   * - layer
+   * - layer and where it carries most
      - width (um)
-     - pitch of a VDD and VSS pair (um)
-     - where
-   * - M1, M2
-     - 0.018
-     - rows
-     - rails of the standard-cell rows
-   * - M5
+     - pitch (um)
+     - current (mA)
+     - hand model (mV)
+     - measured (mV)
+     - share (mV)
+   * - M9, each strap
+     - 1.6
+     - 40.96
+     - 12.6
+     - 0 (pin)
+     - 0
+     - 0
+   * - M8, row channel, between two M9 straps
+     - 1.6
+     - 10.8
+     - 2.16
+     - 2.8
+     - 2.20
+     - 3.0
+   * - M8, over a tile, between two M9 straps
+     - 1.6
+     - 10.8
+     - 0.44 at the middle M7 strap
+     - 1.1
+     - 0.78 (F9, doubled)
+     - 3.0
+   * - M8, over a calibration memory
+     - 1.6
+     - 10.8
+     - 6.02
+     - 1.2
+     - 0.67
+     - 3.0
+   * - M7, row channel, from M8 down to M6 (1 to 2 um)
+     - 0.288
+     - 10.8
+     - 0.57
+     - 1.4
+     - 0.72
+     - 1.5
+   * - M7, over a tile, between two M8 straps
+     - 0.288
+     - 36.02
+     - 0.22 at each tile strap
+     - 0.8
+     - 1.02 (F9, doubled)
+     - 1.5
+   * - M7, over a calibration memory
+     - 0.544
+     - 1.6
+     - 0.67
+     - 0.4
+     - 1.00
+     - 1.0
+   * - M6, row channel, between two M7 straps
+     - 0.288
+     - 10.8
+     - 0.57
+     - 1.0
+     - 0.45
+     - 1.5
+   * - M6, over a calibration memory
+     - 0.288
+     - 2.16
+     - 0.22
+     - 0.1
+     - 0.19
+     - 0.5
+   * - M5, row channel, 5.0 um from its M6 feed to the last cell row
      - 0.12
      - 2.7
-     - strips and channels
-   * - M5
+     - 0.14
+     - 1.3
+     - 1.63
+     - 2.0
+   * - M5, over a calibration memory
      - 0.408
      - 1.2
-     - over the memories, across every M4 supply pin
-   * - M6
+     - 0.50
+     - 0.1
+     - 0.24
+     - 0.5
+   * - M4 pins of a calibration memory
+     - 0.096
+     - 0.768
+     - 0.75 a pin
+     - 1.1
+     - 1.33
+     - 2.0
+   * - M6 straps of a tile
      - 0.288
-     - 10.8 (2.16 over the memories)
-     - strips, channels and memories
-   * - M7
-     - 0.288
-     - 10.8 (1.6 and 0.544 um wide over the memories)
-     - strips, channels and memories
-   * - M7
-     - 0.288
-     - a third of the tile width
-     - over the tiles, down to the tile's M6 straps
-   * - M8
-     - 1.6
-     - the calibration memories' pitch (10.8)
-     - everywhere, one pair across the middle of each calibration memory
-   * - M9
-     - 1.6
-     - about 40, a whole division of the span between the memory columns
-     - everywhere, as supply pins
+     - 5.4
+     - 0.22 a strap
+     - 0.0
+     - 0.04 (F9, doubled)
+     - 1.0
+   * - M1 and M2 rails
+     - 0.018
+     - 0.54
+     - 0.050 (BUFx16f)
+     - 3.8
+     - 0.73
+     - 4.0
+   * - cuts V5 to V8, channel path
+     -
+     -
+     - as above
+     - 0.4
+     - 0.38
+     - 0.5
+   * - cuts V2 to V4 at a rail
+     -
+     -
+     - 0.050 (BUFx16f)
+     - 1.0
+     - 0.79
+     - 1.0
+   * - cuts V4 to V8, memory path
+     -
+     -
+     - as above
+     - 1.1
+     - 1.02
+     - 1.5
+   * - cuts V6 to V8, tile path
+     -
+     -
+     - as above
+     - 0.2
+     - 0.22 (F9, doubled)
+     - 0.5
+
+.. list-table:: Drop from the M9 straps along each path (mV)
+   :header-rows: 1
+
+   * - path
+     - sum of shares
+     - hand model
+     - measured
+   * - to a cell in a row channel
+     - 13.5
+     - 11.7
+     - 6.39 (VSS, run F14)
+   * - to a calibration memory pin
+     - 8.5
+     - 4.0
+     - 3.37 (VDD, run F14)
+   * - to a tile's M6 strap
+     - 6.0
+     - 2.1
+     - 0.98 (VSS, run F9), about 2.0 doubled
+
+M8 carries the most because a row channel, 9.72 um tall, holds one M8 strap
+and one M6 strap of each net. That M8 strap therefore carries the channel's
+whole current between two M9 straps. The path to a channel cell is the longest
+and keeps 0.5 mV of the 14 mV unallotted. The grid memories draw 7.14 mA each,
+but four M8 straps of each net cross each of them, and the worst memory pin of
+run F14 is on a calibration memory.
+
+No layer took more than its share in run F14. The M7 straps over the
+calibration memories reached theirs (1.00 mV against 1.0 mV) and took more
+than the hand model, because sign-off draws a memory's current at the middle
+of its pins, so the straps next to that line carry most of it. M5 in the row
+channel took 1.63 mV against 1.3 mV by hand, because the worst path ends in
+the channel's top cell row, 5.0 um from the strap's feed, where the cells
+within two M5 pitches draw 60 uA in run F14, a BUFx12 of the calibration data
+clock tree among them. At the densest 10.8 um of that channel (0.88 mA in run
+W2) the hand model gives 2.0 mV, the whole share. In run F9 the worst VDD path
+ran 2.0 mV along an M6 strap in the same channel, which is more than its share
+of 1.5 mV, while its M8 step was 0.8 mV, so M6 and M8 together stayed within
+their 4.5 mV. With an even load over the tile, M7 over a tile would take 0.3
+mV rather than 0.8 mV, and the tile's M6 straps 0.4 mV rather than none.
+
+Sign-off's IR check on run F14 gave 0.88% (6.18 mV) on VDD and 0.91% (6.39 mV)
+on VSS, against 2.0%. The script rebuilds the drop at each node from the run's
+segment currents and the resistances of the same layout, and it agrees with
+all 328,714 pin voltages of the solver within 0.0015 mV.
+
+M9 is the supply pin, and sign-off holds each strap at the supply over its
+whole length. The chip's grid must therefore feed each strap along its length.
+Fed at its two ends only, one strap (93 ohm over 373 um) would lose about 150
+mV at the 12.6 mA of run W2.
 
 The M1 and M2 rails have 27.9 ohm/um together, and a rail end fed from one
-side loses about 3.8 mV under a BUFx16f at 2.7 um from its M5 strap, which
-sets the M5 pitch in the strips and channels. In run F4 the memories' current
-reached their M4 pins only through the strips' 0.12 um M5 straps from M8
-crossings 20 um apart, and the drop at the calibration memories was 60 mV
-(8.64%). Every strap is placed from the floorplan that the database holds.
-The core straps are kept out of the tiles on M5 and M6 while the grid is
-built, so that the tiles' free M6 tracks stay open to the top's signals, and
-the vias between M6 and M7 and between M8 and M9 are given cut pitches of
-78 and 114 nm, which the deck's spacing rules require.
+side loses about 3.8 mV under a BUFx16f (about 50 uA) at 2.7 um from its M5
+strap, which sets the M5 pitch in the strips and channels. In run F4 the
+memories' current reached their M4 pins only through the strips' 0.12 um M5
+straps from M8 crossings 20 um apart, and the drop at the calibration memories
+was 60 mV (8.64%). The core straps are kept out of the tiles on M5 and M6
+while the grid is built, so that the tiles' free M6 tracks stay open to the
+top's signals, and the vias between M6 and M7 and between M8 and M9 are given
+cut pitches of 78 and 114 nm, which the deck's spacing rules require.
 
 Power
 -----
