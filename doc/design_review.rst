@@ -384,9 +384,15 @@ Findings
      - No level times the tile under the top's M6 and M7 wires, so their
        coupling to the tile's clock tree is counted by neither level.
      - minor
-     - Open. One tile extracted with the top's shapes over it would show
-       it.
-     - Not run.
+     - None needed. Tile 2, which has the most top wiring over it (27.3 mm
+       on M6 and M7), was extracted with the top's wires and M7 straps over
+       it. Every coupling to the tile's nets stays under the extractor's
+       0.1 fF threshold and is grounded, which adds 48.4 fF over 10,369
+       nets and 4.7 fF to the clock nets.
+     - Run V9 (``tests/tile_covered.py`` on the top of run E2c): setup
+       +32.58 ps at SS, hold +6.53 ps at FF, flop clock arrivals moved by
+       at most 0.52 ps and port arcs by at most 0.77 ps. Crosstalk, the
+       other tiles and the tile's load on the top's wires are not counted.
    * - E1
      - Under make the stage passed ``ECO_KEEP_WIRES`` empty, since the
        top's configuration did not set it, and the script's test of it

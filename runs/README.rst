@@ -393,6 +393,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers; DRC passes
      - 57.45% (die 11,728)
      - `Clean rebuild of the tile <c1_clean_tile.rst>`_
+   * - V9
+     - ``ccf_tile``
+     - ``tests/tile_covered.py``: tile 2 extracted with the top's M6 and M7 wires of run E2c over it
+     - +32.6
+     - 0
+     - +6.5 at FF
+     -
+     -
+     - port arcs and clock arrivals moved by at most 0.8 ps
+     - `Tile under the top's wires <v9_tile_covered.rst>`_
    * - M1
      - ``ccf_top``
      - ``signoff run --only mutants`` at commit 115249c
