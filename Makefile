@@ -1,6 +1,10 @@
 include flow/flow.mk
 include tests/ci.mk
 
+# Each recursive make of a level rewrites that level's stage stamps, so two of them side by side can
+# delete a stamp and start a stage again: this file runs its targets one at a time, even under -j.
+.NOTPARALLEL:
+
 # layout pictures of the routed levels for runs/
 PICTURE_WIDTH_ccf_top := 1000
 PICTURE_WIDTH_ccf_tile := 500

@@ -8,7 +8,8 @@ so they are kept here too. Cases C1 to C8 came from timing closure of the
 top, and cases V1 to V9 from a review of the changed layer plan, power grid
 and clock structure against the requirements, read on the routed top of run
 T8. Cases E1 to E7 came from a review of the post-route repair stage and its
-macro clock recount, read on run E2. Each row gives the
+macro clock recount, read on run E2, and case E8 from the own flat timing
+of the clean build C2. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -467,3 +468,17 @@ Findings
      - The retry runs only with kept wires; otherwise the stop ends the
        stage.
      - Not run.
+   * - E8
+     - The post-route repair times the tiles through their Liberty views,
+       which carry no derate, while the tile's views check finds that the
+       5% derates add up to 20.1 ps at SS beyond the view on a tile input.
+       A path into a tile that the repair reads within its 20 ps margin can
+       therefore miss in flat timing: on the top of run C2 the test ports
+       ``scan_in[16]`` and ``scan_in[21]`` into the first scan flops of tiles
+       8 and 10 miss by 13.9 and 3.0 ps at SS in func mode.
+     - moderate
+     - Open. The repair's margin at the tiles' inputs should include the
+       tile's views margin, or the flow should time the tiles with derated
+       views.
+     - Run C2: ``make check-flat-slow-func`` fails (-13.9 ps on 2
+       endpoints); every other own check passes.

@@ -7,12 +7,10 @@ the trigger ASIC as a single block, once per chip. The ports and registers
 are described in the interface description, and the function in the
 specification.
 
-Figures that come from a layout are taken from the routed top of run E2c
-and the routed tile of run T5, as named in each table, and are printed by
-``flow/integration_figures.py``. The clock insertion delays and the margins of
-the views are still from run V2, because the top of run E2c has no Liberty
-views. Run V2 is the top at its earlier outline of 617.058 x 386.100 um,
-without timing repair after its clock tree.
+Figures that come from a layout are taken from the routed top and tile of
+run C2, the clean build of commit e1e4c7e, and are printed by
+``flow/integration_figures.py``. The outline, pins, straps and chains are the
+same as in run E2c.
 
 Outline and keep-out
 --------------------
@@ -33,7 +31,7 @@ and M9 supply straps cross it.
    :header-rows: 1
 
    * - figure
-     - run E2c
+     - run C2
    * - outline (um)
      - 598.806 x 374.760
    * - keep-out, x (um)
@@ -41,7 +39,7 @@ and M9 supply straps cross it.
    * - keep-out, y (um)
      - 281.070 to 374.760
    * - tile outline (um)
-     - 108.054 x 108.540 (run T5)
+     - 108.054 x 108.540
 
 Pins
 ----
@@ -56,7 +54,7 @@ along the edge, from the origin.
    * - edge
      - layer
      - pins
-     - position (um, run E2c)
+     - position (um, run C2)
    * - west
      - M4
      - ``s_axis_tdata[127:0]``, bit 0 lowest
@@ -130,17 +128,17 @@ mean insertion delay ahead of the chip registers that exchange data with it.
    :header-rows: 1
 
    * - clock
-     - SS (ps, run V2)
-     - TT (ps, run V2)
-     - FF (ps, run V2)
+     - SS (ps, run C2)
+     - TT (ps, run C2)
+     - FF (ps, run C2)
    * - ``clk``
-     - 496 to 790
-     - 390 to 648
-     - 328 to 567
+     - 581 to 692, mean 637
+     - 442 to 543, mean 493
+     - 358 to 459, mean 408
    * - ``hclk``
-     - 126 to 160
-     - 101 to 124
-     - 86 to 103
+     - 128 to 151, mean 140
+     - 98 to 115, mean 107
+     - 80 to 95, mean 87
 
 Port budgets
 ------------
@@ -228,7 +226,7 @@ is the inverse of its input when its length is odd.
    * - chain
      - clock
      - ports
-     - flops (run E2c)
+     - flops (run C2)
    * - c = 0 to 23
      - ``clk``
      - ``scan_in[c]`` to ``scan_out[c]``
@@ -252,7 +250,7 @@ its own vias, so the chip's M8 stops at the macro's edge.
    :header-rows: 1
 
    * - figure
-     - run E2c
+     - run C2
    * - M9 strap width
      - 1.6 um
    * - ``VSS`` strap x (left edge)
@@ -331,23 +329,23 @@ macro's clock insertion delay.
 .. list-table::
    :header-rows: 1
 
-   * - margin (ps, run V2)
+   * - margin (ps, run C2)
      - SS
      - TT
      - FF
    * - setup of an input
-     - 50.2
-     - 40.9
-     - 35.6
+     - 52.5
+     - 41.0
+     - 34.8
    * - hold of an input
-     - 50.7
+     - 52.1
      - 41.4
-     - 36.0
+     - 35.0
    * - hold at a chip register fed by an output, beyond the chip's 5%
        early derate of the view
-     - 45.7
-     - 32.0
-     - 24.0
+     - 43.2
+     - 30.6
+     - 23.5
 
 The setup and hold arcs also count the delay of the ``BUFx4_ASAP7_75t_L``
 assumed at each input, which the chip's own driver then repeats. The view's

@@ -874,7 +874,7 @@ estimates. The clock tree row holds the tree's buffers, and clock gates count
 with their units. ``make power-units`` sums sign-off's per-instance power by
 unit.
 
-.. list-table:: Power at TT over the stream (mW), tile of run T5 (run W1) and top of run T8 (run W2)
+.. list-table:: Power at TT over the stream (mW), tile of run T5 (run W1) and top of run C2 (run W5)
    :header-rows: 1
 
    * - unit
@@ -905,38 +905,41 @@ unit.
      - 3.059
      - 0.168
    * - calibration memories (8)
-     - 33.737
+     - 33.735
      - 1.031
    * - grid memories (4)
-     - 20.000
+     - 20.001
      - 0.516
    * - tiles (12)
      - 36.713
      - 2.020
    * - input and calibration
-     - 15.325
+     - 15.340
      - 0.104
    * - broadcast
-     - 1.419
+     - 1.390
      - 0.002
    * - collection and correction
-     - 5.212
+     - 5.217
      - 0.030
    * - output
-     - 0.410
+     - 0.411
      - 0.003
    * - bus and registers
      - 0.156
      - 0.006
+   * - stall and core reset
+     - 0.008
+     - 0.000
    * - top clock tree
-     - 12.510
+     - 12.662
      - 0.008
    * - top repair, port and test control buffers
-     - 6.774
+     - 6.935
      - 0.025
    * - top
-     - 132.258
-     - 3.744
+     - 132.567
+     - 3.745
 
 .. list-table:: Tile power at SS over the stream (mW), tile of run T5 (run W3)
    :header-rows: 1
@@ -970,7 +973,54 @@ unit.
      - 1.202
 
 At SS the tile's leakage is 7.2 times that at TT, and its dynamic power is
-lower at the slow corner's 0.63 V. The top's power at SS has not been run.
+lower at the slow corner's 0.63 V.
+
+.. list-table:: Top power at SS over the stream (mW), top of run C2 (run W4)
+   :header-rows: 1
+
+   * - unit
+     - total
+     - leakage
+   * - calibration memories (8)
+     - 33.732
+     - 1.031
+   * - grid memories (4)
+     - 20.000
+     - 0.516
+   * - tiles (12), each at the figure above
+     - 42.728
+     - 14.424
+   * - input and calibration
+     - 13.349
+     - 0.729
+   * - broadcast
+     - 1.151
+     - 0.018
+   * - collection and correction
+     - 4.494
+     - 0.242
+   * - output
+     - 0.363
+     - 0.024
+   * - bus and registers
+     - 0.173
+     - 0.050
+   * - stall and core reset
+     - 0.008
+     - 0.001
+   * - top clock tree
+     - 10.376
+     - 0.076
+   * - top repair, port and test control buffers
+     - 5.865
+     - 0.233
+   * - top
+     - 132.237
+     - 17.344
+
+At SS the top's own cells take 35.8 mW against 42.1 mW at TT, and the tiles
+6.0 mW more, so the total (132.24 mW) is within 0.3% of that at TT. The
+memory rows hold the stated 1.2 and 2.0 mW each and are estimates.
 
 Sign-off run F9 on the top of run T8, with the window but with each tile at
 its whole-run figure of 1.515 mW, gave a static IR drop of 0.82% on VDD and

@@ -403,6 +403,46 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - port arcs and clock arrivals moved by at most 0.8 ps
      - `Tile under the top's wires <v9_tile_covered.rst>`_
+   * - C2
+     - ``ccf_top``
+     - ``make ccf_top-gds ccf_top-views THREADS=8`` in the clean clone of run C1, brought to commit e1e4c7e: route and both rounds of the post-route repair as one stage
+     - -13.9 flat (2 test-port endpoints)
+     - -16.8 flat
+     - +6.5 flat at FF
+     - 
+     - 0 router markers in each route; DRC not run
+     - die 224,410
+     - `Clean build of the top <c2_clean_top.rst>`_
+   * - F15
+     - ``ccf_top``
+     - ``signoff run --only slack,clocks,electrical`` on the top of run C2
+     - +16.8
+     - 0
+     - +10.1
+     - 
+     - not run
+     - port skew 44.8 ps, clock skew 95.2 ps
+     - `Clean build of the top <c2_clean_top.rst>`_
+   * - W4
+     - ``ccf_top``
+     - ``signoff run --only power`` on the top of run C2 at SS, each tile at W3's figure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 132.24 mW at SS
+     - `Clean build of the top <c2_clean_top.rst>`_
+   * - W5
+     - ``ccf_top``
+     - ``signoff run --only power`` on the top of run C2 at TT, each tile at its own run's figure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 132.57 mW at TT
+     - `Clean build of the top <c2_clean_top.rst>`_
    * - M1
      - ``ccf_top``
      - ``signoff run --only mutants`` at commit 115249c
@@ -414,8 +454,8 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 25 of 30, 18 of 20 caught
      - `Top timing repair <t8_top_repair.rst>`_
 
-The picture ``ccf_top_layout.png`` was drawn with the commands of ``make pictures`` from the
-top of run E2c (T9 after both rounds of the post-route repair). The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
+top of run C2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

@@ -17,69 +17,55 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the top of run E2c, after both rounds of the post-route
-repair, at the 58% outline (drawn with `flow/layout_boxes.py` and
-`flow/layout_image.py`, the commands of `make pictures`): twelve tiles in
-three rows of four in index order, the calibration SRAMs in the west strip,
-the grid SRAMs in the east strip and the empty keep-out in the northeast corner.
+The picture shows the top of run C2, the clean build through make, after
+both rounds of the post-route repair, at the 58% outline (drawn by
+`make pictures`): twelve tiles in three rows of four in index order, the
+calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
+empty keep-out in the northeast corner.
 
 ## Status
 
-The design is not signed off. The tile is re-implemented at the
-specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5) with
-its clock tree balanced by gate groups (run T5), and passes every sign-off
-check (`SIGNOFF PASS`, run F7). The top at the 58% outline (598.81 x 374.76
-um, 224,410 um2 against the goal of 224,800) was taken from floorplan to GDS
-in run T8, with repair after its clock tree and on global-route parasitics,
-buffer trees for the test controls and a flow mode that times what sign-off
-times. Its sign-off run F9 passes DRC, routing, IR drop, LVS by trace, power, macros,
-equivalence, crossings, the gate-level bench and parasitics, and misses on
-setup (-96.4 ps on 25 endpoints, mostly the stall into the grid memories,
-whose clock trees arrive early after routing), hold (-17.4 ps at FF on 41 scan
-paths), 12 slew pins and one capacitance pin, and port-register skew at FF
-(47.4 ps against 47.05). DRC and routing pass, and mutants stay open as before. A repeat from T8's placement with the present scripts (run T9, checked only for slack, clocks and electrical in run F10) gave setup -82.6 ps on 33 endpoints, hold -8.3 ps at FF, two slew pins and passing clocks.
+The design is not signed off. The tile is implemented at the
+specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5)
+and passes every sign-off check (`SIGNOFF PASS`), in run F7 and again, the
+record included, in the clean clone of runs C1 and C2 at commit e1e4c7e.
 
-The top's flow now ends with a post-route repair stage (`make ccf_top-eco`)
-in two rounds, each on extracted parasitics. The first counts the macro clock
-trees again and repairs slew, setup and hold, and every signal net is routed
-again. Applied to T9 (run E2) it added 50 delay stages to the macro clock
-trees and 682 repair cells, and sign-off then read setup -2.1 ps on one
-endpoint, the test port `scan_in[21]` into tile 10 (run F11). The second
-round splits long wires on the remaining critical paths and routes only the
-changed nets. On E2 (run E2c) it split four wires of that path, and
-sign-off's slack, clocks and electrical checks passed: setup +10.9 ps at SS,
-hold +12.2 ps at FF, port skew 43.8 ps against 47.05 (run F12).
-On E2c the other checks that were run pass too, among them routing, LVS by
-trace, IR drop (0.91%), equivalence, crossings, the gate-level bench and the
-own flat timing and skew checks (runs F13 and F14); DRC was not run there.
-E2 and E2c were built by scripts equal to the stage's steps, not by make,
-and the two rounds have not yet run as one stage of the flow. What is still
-open stands in `signoff/pending`.
+The top at the 58% outline (598.81 x 374.76 um, 224,410 um2 against the
+goal of 224,800) was built by make in run C2, from the empty build folder
+of run C1: route, the two-round post-route repair (`make ccf_top-eco`) as one
+stage, final, GDS and views, in 4 h 03 min at eight threads. Every route
+ended with no router marker. On that top, sign-off's slack, clocks and
+electrical checks pass (run F15): setup +16.8 ps at SS, hold +10.1 ps at FF,
+port skew 44.8 ps against 47.05, clock skew 95.2 ps. The own checks pass
+there but one: flat setup in func mode misses by 13.9 ps on two test-port
+paths into the tiles' first scan flops, because the repair times the tiles
+through views without derate (design review, E8). Sign-off of the whole top
+at this layout, DRC among it, has not been run, so the top is not signed off
+and `runs/signoff.csv` still holds the top's rows of run F9.
 
-The tile rebuilt from an empty
-build folder (run C1) is byte for byte the tile of T5 and passes every
-sign-off check but the record, whose tile rows are now rewritten. A clean
-`make signoff` of the top from an empty build folder has not been run at
-this commit.
+Earlier runs of the same stage by script (E2 and E2c on the route of T9)
+read setup +10.9 ps and hold +12.2 ps at sign-off, and passed every check
+but DRC, which was not run there, and the mutants (runs F12 to F14). What is
+open stands in `signoff/pending` and in the runs record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +10.9 ps after both rounds of the post-route repair (F12; -2.1 ps after the first, F11; -96.4 ps in F9) | F7, F12 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top +12.2 ps (F12; F9: -17.4 ps) | F7, F12 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +470.1 ps setup, +12.2 ps hold after the post-route repair (F12; F9: hold -17.4 ps) | F7, F12 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +16.8 ps (F15 on C2; F12 on E2c: +10.9 ps); flat -13.9 ps on two test-port paths (own check on C2) | F7, F15 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.1 ps (F15); flat +6.5 ps | F7, F15 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.1 ps hold (F15) | F7, F15 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
 | mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, M1 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F9 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T8 floorplan |
-| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um; no cell or signal wire checked on the routed top of V2 only | T4, own check |
+| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C2, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
-| SLVT share | at most 32% | tile 22.5%, whole design 22.1% (V2) | own check |
-| clock skew, top and tiles | 100 ps | 87.9 ps at SS, 83.3 ps at FF after the post-route repair (E2c; T8: 198.6, 142.4); port skew 43.8 ps against 47.05 (F12; F9: 47.4) | own check, F12 |
+| SLVT share | at most 32% | tile 22.6%, top's own cells 17.0%, whole design 22.0% | C2, own check |
+| clock skew, top and tiles | 100 ps | 95.2 ps at SS, 87.0 ps at FF (C2; E2c: 87.9, 83.3); port skew 44.8 ps against 47.05 (F15) | own check, F15 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
-| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.3 mW with the tiles at that figure; SS: tile 3.56 mW (top not run) | W1, W2, W3 |
+| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW, each tile at its figure | W1, W3, W5, W4 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
@@ -122,12 +108,12 @@ several hours.
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
-| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass (both final netlists, run V2 for the top) |
-| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | tile utilization passes on the tile of T5 (57.45%); every other target passed on the routed top of V2, which is not at the new outline |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | pass on the top of E2c: func setup +1.1 ps, stall +1.1 ps, hold +6.5 ps; shift setup +470.1 ps, hold +6.5 ps (T8: setup -96.4, stall -75.6, hold -23.2) |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of E2c: 87.9 ps at SS, 83.3 ps at FF (T8: 198.6, 142.4) |
-| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on the tile of R1 at every corner; on the top of V2, pass at SS, TT and FF with views written by the `flow/views.tcl` of commit ccd08db (the earlier FF view held 214.5 ps as the falling clock tree minimum against 341.7 ps in the layout) |
-| power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of run W1; needs both levels' sign-off folders from one `make signoff` |
-| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass, 28 minutes on two threads |
+| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of both levels of run C2 |
+| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C2 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fails on the top of C2 in func mode at SS: setup -13.9 ps on two test-port paths into tile scan flops (design review, E8), stall +2.2 ps; passes the rest: func hold +6.5 ps, shift setup +462.8 ps, shift hold +6.5 ps (E2c: func setup +1.1 ps) |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C2: 95.2 ps at SS, 87.0 ps at FF |
+| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on both levels of run C2 at SS, TT and FF; margins beyond the views at SS: tile 20.1 ps, top 52.5 ps on an input's setup |
+| power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3 and on the top of C2 at TT and SS (runs W5 and W4, each with the tile's folder of its corner) |
+| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C2's clone, about 40 minutes on two threads (the longest proof 2,162 s) |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
