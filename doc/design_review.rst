@@ -379,8 +379,10 @@ Findings
        reached theirs. In run F9 an M6 strap in a row channel took 2.0 mV
        against 1.5 mV. The grid is unchanged.
      - ``tests/grid_drop.py`` on run F14 (worst path 6.39 mV on VSS) and
-       sign-off's IR check in run F14 (0.88% on VDD, 0.91% on VSS). Run F14
-       counts each tile at zero, so the tile path rests on run F9.
+       on run F16 with every tile at its figure (6.80 mV on VSS; tile path
+       1.98 mV, of which 1.43 mV on VDD along a tile's M6 strap, above that
+       row's 1.0 mV), and sign-off's IR check in run F16 (0.89% on VDD,
+       0.97% on VSS).
    * - V9
      - No level times the tile under the top's M6 and M7 wires, so their
        coupling to the tile's clock tree is counted by neither level.

@@ -841,6 +841,14 @@ on VSS, against 2.0%. The script rebuilds the drop at each node from the run's
 segment currents and the resistances of the same layout, and it agrees with
 all 328,714 pin voltages of the solver within 0.0015 mV.
 
+Sign-off of the top of run C2 (run F16), with each tile at its 3.06 mW over
+the stream window, gave 0.89% (6.24 mV) on VDD and 0.97% (6.80 mV) on VSS.
+There the script finds the worst paths at 6.24 and 6.80 mV to a channel cell,
+3.37 and 3.33 mV to a memory pin and 1.85 and 1.98 mV to a tile's M6 strap,
+so each path stays within its summed shares. On VDD 1.43 mV of the tile path
+lies along the tile's own M6 strap, above that row's share of 1.0 mV, and on
+VSS the M7 strap over tile 10 takes 1.02 mV of its 1.5 mV.
+
 M9 is the supply pin, and sign-off holds each strap at the supply over its
 whole length. The chip's grid must therefore feed each strap along its length.
 Fed at its two ends only, one strap (93 ohm over 373 um) would lose about 150

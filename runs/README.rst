@@ -423,6 +423,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - port skew 44.8 ps, clock skew 95.2 ps
      - `Clean build of the top <c2_clean_top.rst>`_
+   * - F16
+     - ``ccf_top``
+     - ``signoff run signoff/ccf_top.toml -j 8 --record`` on the top of run C2: SIGNOFF OPEN, 28 passed, mutants open
+     - +16.8
+     - 0
+     - +10.1
+     -
+     - DRC, LVS and routing pass; IR 0.97%
+     - die 224,410
+     - `Clean build of the top <c2_clean_top.rst>`_
    * - W4
      - ``ccf_top``
      - ``signoff run --only power`` on the top of run C2 at SS, each tile at W3's figure

@@ -13,7 +13,7 @@ beside ``make -k signoff-ccf_tile check-xcheck check-scan-tile
 check-views-tile check-mutants THREADS=4 SIGNOFF_JOBS=5``. Every stage took
 its inputs from the clone alone. It is the first run of the two-round
 post-route repair as one stage of the flow (runs E2 and E2c ran its steps by
-script). Sign-off of the top was not run in C2.
+script). Its sign-off is run F16, below.
 
 Stages
 ------
@@ -131,10 +131,58 @@ the tile at its SS figure of run W3 (3.5606 mW, given as ``macro_mw``), and at
 TT with the tile's own run. W4 gave 132.24 mW at SS, of which the units are
 in the specification, section Power.
 
+Sign-off of the top of C2
+-------------------------
+
+Run F16 is ``signoff run signoff/ccf_top.toml -j 8 --record`` in the clone
+of C2, with the locked limits copied beside it so that the lock check
+compares them. It took 57 minutes (DRC 3,392 s, mutants 1,955 s) and
+15.6 GB::
+
+    OPEN  mutants      1 of 2 items passed, 1955 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 3392 s
+    SIGNOFF OPEN ccf_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off, run F9 (top of T8) against run F16 (top of C2)
+   :header-rows: 1
+
+   * - figure
+     - F9
+     - F16
+   * - setup at SS
+     - -96.4 ps
+     - +16.8 ps
+   * - hold at FF
+     - -17.4 ps
+     - +10.1 ps
+   * - port skew
+     - 47.4 ps
+     - 44.8 ps (limit 47.05)
+   * - IR drop, worse rail
+     - 0.87% (tiles at 1.515 mW)
+     - 0.97% (tiles at 3.06 mW)
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+   * - power at TT
+     - 113.7 mW
+     - 132.57 mW
+   * - verdict
+     - FAIL
+     - OPEN on mutants alone
+
+The mutants item is the ``tool:`` row of ``signoff/pending``; the check's
+proofs of the five survivors stopped at their CPU limit again, and
+``make check-mutants`` proved them equivalent in this clone. ``--record``
+wrote the figures to ``runs/signoff.csv``, so the record item was not
+compared. The tile's sign-off in this clone passed every check, the record
+included, but ran without the lock beside it; its lock was checked alone
+afterwards and passed.
+
 What was not run
 ----------------
 
-Sign-off of the top (``signoff run signoff/ccf_top.toml``) was not run on C2,
-so neither DRC nor the record check of this layout has been seen. A sign-off
-of slack, clocks and electrical alone (run F15) is recorded in the runs
-table.
+``make signoff`` did not run as one command: its parts ran as the make
+targets, recipes and sign-off commands above. No run was made at release
+bars (``--release``).

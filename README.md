@@ -33,40 +33,41 @@ record included, in the clean clone of runs C1 and C2 at commit e1e4c7e.
 The top at the 58% outline (598.81 x 374.76 um, 224,410 um2 against the
 goal of 224,800) was built by make in run C2, from the empty build folder
 of run C1: route, the two-round post-route repair (`make ccf_top-eco`) as one
-stage, final, GDS and views, in 4 h 03 min at eight threads. Every route
-ended with no router marker. On that top, sign-off's slack, clocks and
-electrical checks pass (run F15): setup +16.8 ps at SS, hold +10.1 ps at FF,
-port skew 44.8 ps against 47.05, clock skew 95.2 ps. The own checks pass
-there but one: flat setup in func mode misses by 13.9 ps on two test-port
-paths into the tiles' first scan flops, because the repair times the tiles
-through views without derate (design review, E8). Sign-off of the whole top
-at this layout, DRC among it, has not been run, so the top is not signed off
-and `runs/signoff.csv` still holds the top's rows of run F9.
+stage, final, GDS and views, in 4 h 03 min at eight threads, with no router
+marker after any route. Its full sign-off, `signoff run signoff/ccf_top.toml
+-j 8 --record` in the same clone (run F16, 57 minutes), ends
+`SIGNOFF OPEN ccf_top: 28 passed; open: mutants`: setup +16.8 ps at SS,
+hold +10.1 ps at FF, port skew 44.8 ps against 47.05, DRC and LVS by trace
+clean, IR 0.97%. The one open item is the mutants' `tool:` row in
+`signoff/pending` (25 of 30 caught against a bar of 26, the five survivors
+proved equivalent by `make check-mutants`), so the top is not signed off.
 
-Earlier runs of the same stage by script (E2 and E2c on the route of T9)
-read setup +10.9 ps and hold +12.2 ps at sign-off, and passed every check
-but DRC, which was not run there, and the mutants (runs F12 to F14). What is
-open stands in `signoff/pending` and in the runs record.
+The own checks pass on C2 but one: flat setup in func mode misses by 13.9 ps
+on two test-port paths into the tiles' first scan flops, because the repair
+times the tiles through views without derate (design review, E8). That miss
+stays listed. `make signoff` did not run as one command at this commit: its
+steps ran as the make targets and sign-off commands of run C2, in a clone of
+commit e1e4c7e, whose flow and checks are those of this commit.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +16.8 ps (F15 on C2; F12 on E2c: +10.9 ps); flat -13.9 ps on two test-port paths (own check on C2) | F7, F15 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.1 ps (F15); flat +6.5 ps | F7, F15 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.1 ps hold (F15) | F7, F15 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +16.8 ps; flat -13.9 ps on two test-port paths (own check on C2, open) | F7, F16 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.1 ps; flat +6.5 ps | F7, F16 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.1 ps hold | F7, F16 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, M1 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F9 |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F16 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F16 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T8 floorplan |
 | keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C2, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
 | SLVT share | at most 32% | tile 22.6%, top's own cells 17.0%, whole design 22.0% | C2, own check |
-| clock skew, top and tiles | 100 ps | 95.2 ps at SS, 87.0 ps at FF (C2; E2c: 87.9, 83.3); port skew 44.8 ps against 47.05 (F15) | own check, F15 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.82% VDD, 0.87% VSS | F7, F9 |
-| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW, each tile at its figure | W1, W3, W5, W4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F9 |
+| clock skew, top and tiles | 100 ps | 95.2 ps at SS, 87.0 ps at FF (C2); port skew 44.8 ps against 47.05 | own check, F16 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.89% VDD, 0.97% VSS with each tile at 3.06 mW | F7, F16 |
+| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW, each tile at its figure | W1, F16, W3, W4 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F16 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
