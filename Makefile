@@ -12,7 +12,7 @@ pictures: runs/ccf_tile_layout.png runs/ccf_top_layout.png
 
 # the final routed database of each level: the top's post-route repair, the tile's route
 ROUTED_ccf_tile := build/ccf_tile/8_route/ccf_tile.odb
-ROUTED_ccf_top := build/ccf_top/8_eco/ccf_top.odb
+ROUTED_ccf_top := build/ccf_top/8_eco3/ccf_top.odb
 define picture
 runs/$(1)_layout.png: $$(ROUTED_$(1)) flow/layout_boxes.py flow/layout_image.py
 	openroad -python -no_splash -exit flow/layout_boxes.py $$< $$(<:.odb=.boxes)

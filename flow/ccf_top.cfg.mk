@@ -56,10 +56,11 @@ export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl
 export ROUTE_DETAIL_SCRIPT := flow/route_top_detail.tcl
 
-# post-route repair on extracted parasitics, in two rounds: the macro clock trees recounted, setup, hold,
+# post-route repair on extracted parasitics, in three rounds: the macro clock trees recounted, setup, hold,
 # slew and capacitance repaired with margins and every signal net routed again; then, on that round's
 # extraction, wires longer than ECO_SPLIT_LENGTH um on paths within the setup margin split, with a smaller
-# hold margin, and only the changed nets routed again
+# hold margin, and only the changed nets routed again; then the same on the second round's extraction,
+# with the tiles' margin below
 export ECO_SCRIPT := flow/eco.tcl
 export ECO_MACRO_CLOCKS := 1
 export ECO_SETUP_MARGIN := 20
@@ -68,3 +69,9 @@ export ECO_FINAL_HOLD_MARGIN := 10
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
 export ECO_SPLIT_LENGTH := 40
+# The third round holds each tile's clock pin to a setup uncertainty larger by ECO_TILE_SETUP_MARGIN ps.
+# On the top of run C2 flat timing read the two test-port paths into tiles 8 and 10 33.4 and 28.8 ps
+# later than the repair's session: 22.4 and 17.6 ps inside the tile, where the tile's derates act and its
+# view carries none (the tile's views check gives up to 20.1 ps on the tile alone), and 11.0 ps of port
+# budget, whose register mean is 699.2 ps flat, with the tiles' flops, and 688.2 ps in the session.
+export ECO_TILE_SETUP_MARGIN := 35

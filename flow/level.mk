@@ -14,9 +14,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 BUILD := build/$(LEVEL)
 
-# the routed database that extraction, the views and sign-off read: the post-route repair's where the
-# level has one
-ROUTED_DB := $(if $(ECO_SCRIPT),$(BUILD)/8_eco/$(DESIGN).odb,$(BUILD)/8_route/$(DESIGN).odb)
+# the routed database that extraction, the views and sign-off read: the post-route repair's third round
+# where the level has a repair
+ROUTED_DB := $(if $(ECO_SCRIPT),$(BUILD)/8_eco3/$(DESIGN).odb,$(BUILD)/8_route/$(DESIGN).odb)
 
 # kit views
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
@@ -182,6 +182,23 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/round1/$(DESIGN).odb INPUT_SPEF=$(@D)/extract1/$(DESIGN).spef \
 	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
+
+# The third round, on the second one's extraction, repairs again with the tiles' clock pins held to a
+# larger setup uncertainty (flow/eco_tile_margin.sdc), so that paths into a tile keep the slack that flat
+# timing reads; the macro clock trees are not counted again, and only the changed nets are routed again.
+ECO3_SETTINGS := $(ECO_SETTINGS) ECO_TILE_SETUP_MARGIN
+$(BUILD)/8_eco3/inputs.sha: $(BUILD)/8_eco/$(DESIGN).odb $(SDC_FILE) flow/eco_tile_margin.sdc $(ECO_SCRIPT) \
+  flow/final.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
+	$(call stamp,$(ECO3_SETTINGS))
+
+$(BUILD)/8_eco3/$(DESIGN).odb: $(BUILD)/8_eco3/inputs.sha
+	mkdir -p $(@D)/extract
+	STAGE_DIR=$(@D)/extract INPUT_DB=$(BUILD)/8_eco/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_eco/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
+	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
+	  ECO_MACRO_CLOCKS=0 SDC_FILE=flow/eco_tile_margin.sdc ECO_BASE_SDC=$(SDC_FILE) \
+	  ECO_TILE_SETUP_MARGIN=$(ECO_TILE_SETUP_MARGIN) $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
 
 # extraction, netlist and DEF
 $(BUILD)/9_final/inputs.sha: $(ROUTED_DB) $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE

@@ -67,7 +67,7 @@ reason = "response registers, loaded before the acknowledge rises and held until
 
 [files]
 synth = "build/ccf_top/1_synth/ccf_top.v"
-odb = "build/ccf_top/8_eco/ccf_top.odb"
+odb = "build/ccf_top/8_eco3/ccf_top.odb"
 gds = "build/ccf_top/9_final/ccf_top.gds"
 
 # power over the sustained stream of the workload run, from its first accepted beat to its last

@@ -23,7 +23,7 @@ SUPPLY = ("POWER", "GROUND")
 
 parser = argparse.ArgumentParser(description="targets of the final layout that sign-off does not measure")
 parser.add_argument("tile", nargs="?", default=os.path.join(ROOT, "build/ccf_tile/8_route/ccf_tile.odb"))
-parser.add_argument("top", nargs="?", default=os.path.join(ROOT, "build/ccf_top/8_eco/ccf_top.odb"))
+parser.add_argument("top", nargs="?", default=os.path.join(ROOT, "build/ccf_top/8_eco3/ccf_top.odb"))
 parser.add_argument("--aspect", type=float, default=1.6)
 parser.add_argument("--aspect-tolerance", type=float, default=1.0, help="percent")
 parser.add_argument("--keepout-width", type=float, default=0.15)
