@@ -33,7 +33,7 @@ OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-fl
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
-# equivalence of the top's surviving mutants on the units that hold them, about 30 minutes
+# equivalence of the top's surviving mutants on the units that hold them, about 40 minutes
 check-mutants:
 	python3 tests/mutants/run.py --jobs 2
 

@@ -47,8 +47,9 @@ Findings
        return the old word in a write cycle and give X after an edge with
        the chip enable low. signoff uses them as the macro models.
      - ``test=ahb``: write, read back, rewrite with cleared bits and read
-       again, on both tables. The gate-level runs from all ones are still
-       open.
+       again, on both tables. Sign-off's gate-level runs of it on the
+       synthesized and final netlists from all ones and three random starts
+       pass (run F17).
    * - R3
      - With ``s_axis_tready`` driven by a stall copy, the stall was high in
        reset and held every clock gate shut, so synchronous resets never
@@ -58,8 +59,9 @@ Findings
        own and every clock-gate enable of a group with a reset includes the
        reset.
      - ``test=core_reset`` (core reset in mid-frame) and the four-state
-       Icarus run after reset. The gate-level runs from all ones are still
-       open.
+       Icarus run after reset. Sign-off's gate-level runs of it on the
+       synthesized and final netlists from all ones and three random starts
+       pass (run F17).
    * - R4
      - A core reset between the acknowledge and the bus side's sample of
        the response returns OKAY with reset data, or loses a write.
@@ -89,8 +91,8 @@ Findings
        of its launching edge and captures every tile output within 250 ps
        of the pin. The tile is closed against 376 ps on every port.
      - Flat timing across both levels at SS, including ``stall_q`` to every
-       tile clock-gate enable. Still open: it needs the routed netlists and
-       parasitics of both levels.
+       tile clock-gate enable (``make check-flat-slow-func``): on the top of
+       run C3 setup +1.1 ps, stall +27.4 ps.
    * - R7
      - The banks, input register, thresholds and registered sums give at
        least 4,900 tile flops, and 3,900 um2 of cells in an 86 x 61 um
@@ -138,8 +140,9 @@ Findings
        tile clock pins' centroid lies below the array centre.
      - minor
      - Both taken into the plan.
-     - Placed timing at SS (runs record, section Placement). The skew
-       check is still open until the clock trees are built.
+     - Placed timing at SS (runs record, section Placement), and the clock
+       skew check over the top and the tiles on the top of run C3: 95.1 ps
+       at SS, 87.0 ps at FF.
    * - R13
      - The planned cell counts were read as ceilings.
      - none
@@ -152,8 +155,9 @@ Findings
      - serious
      - Testbench checkers attach only to the top's ports. Inner properties
        are assertions inside the RTL modules.
-     - ``signoff run --only bench``. The gate-level runs and a deliberate
-       FIFO overfill that trips the RTL assertion are still open.
+     - ``signoff run --only bench``, and sign-off's gate-level runs of
+       every bench run on the synthesized and final netlists (run F17). A
+       deliberate FIFO overfill that trips the RTL assertion is still open.
    * - R15
      - Synthesis merges the three stall copies, which have one next state.
      - minor
@@ -165,8 +169,7 @@ Findings
      - minor
      - The vertical M9 straps join the tile straps by stacked vias.
      - The unconnected-supply check of the flow after global placement, in
-       CI. The signoff grid check is still open until the layout is
-       routed.
+       CI, and sign-off's grid and IR checks on the routed top (run F17).
    * - D1
      - A core reset alone after beat 30 leaves the external deframer in
        mid-frame. Without a rule every later frame stays shifted, or tile
@@ -404,8 +407,8 @@ Findings
      - serious
      - The configuration sets it to 0, and the script reads both of its
        switches with ``string is true -strict``.
-     - Not run through make yet; the script ran to routing on the tile
-       with the switch at 0.
+     - Runs C2 and C3: the stage ran through make with the switch at 0 in
+       the first round and 1 in the later ones.
    * - E2
      - The SDC was read before the SPEF, so the port budgets in the
        repair counted from a reference register chosen on arrivals
@@ -479,8 +482,9 @@ Findings
        ``scan_in[16]`` and ``scan_in[21]`` into the first scan flops of tiles
        8 and 10 miss by 13.9 and 3.0 ps at SS in func mode.
      - moderate
-     - Open. The repair's margin at the tiles' inputs should include the
-       tile's views margin, or the flow should time the tiles with derated
-       views.
-     - Run C2: ``make check-flat-slow-func`` fails (-13.9 ps on 2
-       endpoints); every other own check passes.
+     - A third repair round holds each tile's clock pin to a setup
+       uncertainty 35 ps above the clock's, which covers the 33.4 ps by
+       which flat timing read the worse path beyond the repair's session
+       (specification, section Post-route repair).
+     - Run C3: ``make check-flat-slow-func`` passes (+1.1 ps, stall
+       +27.4 ps), against -13.9 ps on 2 endpoints on the top of run C2.

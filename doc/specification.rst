@@ -873,7 +873,9 @@ times of its first and last accepted beat (``stream_start_ns`` and
 ``stream_end_ns``), and ``signoff run`` averages power over that window, from
 32,234 to 38,014 ns. Its power check simulates the final netlist without cell
 delays at the signed-off periods and applies the activity to the routed
-layout with extracted parasitics, and every pin is annotated at both levels.
+layout with extracted parasitics, and every pin is annotated at both levels
+(166,058 pins at the tile and 228,916 at the top, run F17 and the tile's
+sign-off beside run C2).
 The tile's activity is that of tile 0 in the top's testbench. At the top each
 tile counts with the tile's own total, and each memory with its Liberty view
 plus 1.2 mW (64x28) or 2.0 mW (256x32). The Liberty view is the kit's
@@ -882,7 +884,7 @@ estimates. The clock tree row holds the tree's buffers, and clock gates count
 with their units. ``make power-units`` sums sign-off's per-instance power by
 unit.
 
-.. list-table:: Power at TT over the stream (mW), tile of run T5 (run W1) and top of run C2 (run W5)
+.. list-table:: Power at TT over the stream (mW), tile of run T5 (run W1) and top of run C3 (run F17)
    :header-rows: 1
 
    * - unit
@@ -946,8 +948,8 @@ unit.
      - 6.935
      - 0.025
    * - top
-     - 132.567
-     - 3.745
+     - 132.568
+     - 3.746
 
 .. list-table:: Tile power at SS over the stream (mW), tile of run T5 (run W3)
    :header-rows: 1
@@ -1030,11 +1032,10 @@ At SS the top's own cells take 35.8 mW against 42.1 mW at TT, and the tiles
 6.0 mW more, so the total (132.24 mW) is within 0.3% of that at TT. The
 memory rows hold the stated 1.2 and 2.0 mW each and are estimates.
 
-Sign-off run F9 on the top of run T8, with the window but with each tile at
-its whole-run figure of 1.515 mW, gave a static IR drop of 0.82% on VDD and
-0.87% on VSS against the top's 2.0%, and the tile 0.18% on each rail in run F7
-against 1.0%. IR drop with the tiles at their windowed figure has not been
-run on these layouts.
+The static IR drop over the same window is 0.24% on VDD and 0.26% on VSS at
+the tile against its 1.0% (the tile's sign-off beside run C2), and 0.89% on
+VDD and 0.97% on VSS at the top against its 2.0%, with every tile at its
+windowed 3.06 mW (run F17).
 
 Clock trees
 -----------
@@ -1154,9 +1155,9 @@ the post-route repair (section Post-route repair).
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-The top's routed database is repaired in two more rounds, as a stage of the
-flow (``make ccf_top-eco``, ``flow/eco.tcl``), each on parasitics extracted in a
-session of its own. The first round takes these steps:
+The top's routed database is repaired in three more rounds, as a stage of
+the flow (``make ccf_top-eco``, ``flow/eco.tcl``), each on parasitics extracted
+in a session of its own. The first round takes these steps:
 
 1. The macro clock trees are counted again. Each tile and memory takes the
    number of delay stages, added ahead of its own clock buffer or taken out,
@@ -1177,6 +1178,26 @@ margin of 10 ps, and after the setup sizing splits every wire longer than
 40 um between a driver and a load on a path within the setup margin by a
 BUFx12f at its middle, then sizes again. Its patch is small, so the unchanged
 nets keep their wires, and only the changed nets are routed.
+
+The third round repeats the second on the second round's extraction, without
+the macro clock count, and holds each tile's clock pin to a setup uncertainty
+35 ps above the clock's 28 ps (``flow/eco_tile_margin.sdc``). The repair times
+a tile through its Liberty view, which carries none of the tile's own
+derates, and its port budgets count from a register mean that sees only the
+tiles' clock pins. Flat timing across both levels sees the tiles' flops, so
+a path into a tile reads later there. On the top of run C2, whose repair had
+two rounds, the test ports ``scan_in[16]`` and ``scan_in[21]`` into tiles 8
+and 10 read 33.4 and 28.8 ps worse flat than in the repair's session: 22.4 and
+17.6 ps inside the tile, and 11.0 ps of port budget (register mean 699.2 ps
+flat against 688.2 ps). Both missed flat timing, by 13.9 and 3.0 ps. A pin's
+uncertainty replaces its clock's for setup and hold alike, so the pin's hold
+uncertainty is set to the clock's 8 ps.
+
+On the top of run C2 the third round sized 16 cells and split the four
+segments of the ``scan_in[21]`` path longer than 40 um, and routed 20 nets
+again with 71,919 kept (run C3). Flat setup at SS then passed by 1.1 ps,
+with the stall to every tile gate enable at +27.4 ps, and sign-off read
+setup +20.2 ps and hold +10.0 ps (run F17).
 
 On the routed top of run T9 the recount found the grid memories 117 to 131 ps
 early at SS and 61 to 67 ps at FF, the calibration memories 45 to 60 ps at SS,

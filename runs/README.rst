@@ -463,9 +463,49 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - 25 of 30, 18 of 20 caught
      - `Top timing repair <t8_top_repair.rst>`_
+   * - M2
+     - ``ccf_top``
+     - ``signoff run --only mutants -j 4`` at commit e1e4c7e, signoff 1.6d
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 18 of 20 caught; the same five survivors
+     - `Third round of the post-route repair <c3_third_round.rst>`_
+   * - C3
+     - ``ccf_top``
+     - ``make ccf_top-gds ccf_top-views THREADS=8`` in the clean clone of run C2, brought to commit 1e2bd7a: the third round of the post-route repair
+     - +1.1 flat
+     - 0 flat
+     - +6.5 flat at FF
+     -
+     - 0 router markers
+     - die 224,410
+     - `Third round of the post-route repair <c3_third_round.rst>`_
+   * - F17
+     - ``ccf_top``
+     - ``signoff run signoff/ccf_top.toml -j 7 --record`` on the top of run C3: SIGNOFF OPEN, 28 passed, mutants open
+     - +20.2
+     - 0
+     - +10.0
+     -
+     - DRC, LVS and routing pass; IR 0.97%
+     - die 224,410
+     - `Third round of the post-route repair <c3_third_round.rst>`_
+   * - H1
+     - both
+     - ``make handoff THREADS=4`` in the clone of run C3
+     -
+     -
+     -
+     -
+     -
+     - hand-off sets of both levels
+     - `Hand-off views <h1_handoff.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
-top of run C2. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+top of run C3. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

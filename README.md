@@ -17,9 +17,8 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the top of run C2, the clean build through make, after
-both rounds of the post-route repair, at the 58% outline (drawn by
-`make pictures`): twelve tiles in three rows of four in index order, the
+The picture shows the top of run C3, after the three rounds of the
+post-route repair, at the 58% outline (drawn by `make pictures`): twelve tiles in three rows of four in index order, the
 calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
 empty keep-out in the northeast corner.
 
@@ -31,43 +30,44 @@ and passes every sign-off check (`SIGNOFF PASS`), in run F7 and again, the
 record included, in the clean clone of runs C1 and C2 at commit e1e4c7e.
 
 The top at the 58% outline (598.81 x 374.76 um, 224,410 um2 against the
-goal of 224,800) was built by make in run C2, from the empty build folder
-of run C1: route, the two-round post-route repair (`make ccf_top-eco`) as one
-stage, final, GDS and views, in 4 h 03 min at eight threads, with no router
-marker after any route. Its full sign-off, `signoff run signoff/ccf_top.toml
--j 8 --record` in the same clone (run F16, 57 minutes), ends
-`SIGNOFF OPEN ccf_top: 28 passed; open: mutants`: setup +16.8 ps at SS,
-hold +10.1 ps at FF, port skew 44.8 ps against 47.05, DRC and LVS by trace
-clean, IR 0.97%. The one open item is the mutants' `tool:` row in
-`signoff/pending` (25 of 30 caught against a bar of 26, the five survivors
-proved equivalent by `make check-mutants`), so the top is not signed off.
+goal of 224,800) was built by make from the empty build folder of run C1:
+route and the first two rounds of the post-route repair in run C2 (4 h
+03 min at eight threads), and the third round, final, GDS and views in run
+C3 (46 min), with no router marker after any route. Its full sign-off,
+`signoff run signoff/ccf_top.toml -j 7 --record` in the same clone (run
+F17, 56 minutes), ends `SIGNOFF OPEN ccf_top: 28 passed; open: mutants`:
+setup +20.2 ps at SS, hold +10.0 ps at FF, port skew 44.8 ps against 47.05,
+clock skew 95.1 ps, DRC and LVS by trace clean, IR 0.97%. The one open item
+is the mutants' `tool:` row in `signoff/pending` (25 of 30 caught against a
+bar of 26, the five survivors proved equivalent by `make check-mutants`), so
+the top is not signed off.
 
-The own checks pass on C2 but one: flat setup in func mode misses by 13.9 ps
-on two test-port paths into the tiles' first scan flops, because the repair
-times the tiles through views without derate (design review, E8). That miss
-stays listed. `make signoff` did not run as one command at this commit: its
-steps ran as the make targets and sign-off commands of run C2, in a clone of
-commit e1e4c7e, whose flow and checks are those of this commit.
+Every own check passes on the layouts of C1 and C3. Flat setup in func mode,
+which missed by 13.9 ps on C2 (design review, E8), passes by 1.1 ps after
+the third round. `make signoff` has not run as one command from an empty
+build folder: its parts ran as the make targets, recipes and sign-off
+commands of runs C1 to C3 and F17, in a clone whose flow and checks are
+those of this commit. Release 1.0 is not declared.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +16.8 ps; flat -13.9 ps on two test-port paths (own check on C2, open) | F7, F16 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.1 ps; flat +6.5 ps | F7, F16 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.1 ps hold | F7, F16 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +20.2 ps; flat +1.1 ps (own check) | F7, F17, C3 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.0 ps; flat +6.5 ps | F7, F17, C3 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.0 ps hold | F7, F17 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F16 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F16 |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F17, M2 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F17 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T8 floorplan |
-| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C2, own check |
+| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C3, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
-| SLVT share | at most 32% | tile 22.6%, top's own cells 17.0%, whole design 22.0% | C2, own check |
-| clock skew, top and tiles | 100 ps | 95.2 ps at SS, 87.0 ps at FF (C2); port skew 44.8 ps against 47.05 | own check, F16 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%; top 0.89% VDD, 0.97% VSS with each tile at 3.06 mW | F7, F16 |
-| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW, each tile at its figure | W1, F16, W3, W4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, F16 |
+| SLVT share | at most 32% | tile 22.6%, top's own cells 17.0%, whole design 22.0% | C3, own check |
+| clock skew, top and tiles | 100 ps | 95.1 ps at SS, 87.0 ps at FF (C3); port skew 44.8 ps against 47.05 | own check, F17 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.89% VDD, 0.97% VSS with each tile at 3.06 mW | C2 (tile sign-off beside it), F17 |
+| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW (top of C2), each tile at its figure | W1, F17, W3, W4 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC, LVS by trace, no router marker) | F7, F17 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -109,12 +109,12 @@ several hours.
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
-| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of both levels of run C2 |
-| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C2 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | fails on the top of C2 in func mode at SS: setup -13.9 ps on two test-port paths into tile scan flops (design review, E8), stall +2.2 ps; passes the rest: func hold +6.5 ps, shift setup +462.8 ps, shift hold +6.5 ps (E2c: func setup +1.1 ps) |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C2: 95.2 ps at SS, 87.0 ps at FF |
-| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass on both levels of run C2 at SS, TT and FF; margins beyond the views at SS: tile 20.1 ps, top 52.5 ps on an input's setup |
-| power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3 and on the top of C2 at TT and SS (runs W5 and W4, each with the tile's folder of its corner) |
+| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile of run C1 and the top of run C3 |
+| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C3 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | pass on the top of run C3: func setup +1.1 ps (stall +27.4 ps), func hold +6.5 ps, shift setup +462.8 ps, shift hold +6.5 ps (C2: func setup -13.9 ps, design review E8) |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C3: 95.1 ps at SS, 87.0 ps at FF |
+| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass at SS, TT and FF on the tile of run C1 (in C2's clone) and the top of run C3; margins beyond the views at SS: tile 20.1 ps, top 52.4 ps on an input's setup |
+| power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3, on the top of C2 at SS (run W4) and on the top of C3 at TT (run F17), each with the tile's folder of its corner |
 | surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C2's clone, about 40 minutes on two threads (the longest proof 2,162 s) |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
