@@ -7,10 +7,10 @@ the trigger ASIC as a single block, once per chip. The ports and registers
 are described in the interface description, and the function in the
 specification.
 
-Figures that come from a layout are taken from the routed top and tile of
-run C2, the clean build of commit e1e4c7e, and are printed by
-``flow/integration_figures.py``. The outline, pins, straps and chains are the
-same as in run E2c.
+Figures that come from a layout are taken from the routed top of run C3
+(commit 1e2bd7a) and the routed tile of run C1, and are printed by
+``flow/integration_figures.py``. Apart from one margin below, they are those
+of run C2, before the third round of the post-route repair.
 
 Outline and keep-out
 --------------------
@@ -31,7 +31,7 @@ and M9 supply straps cross it.
    :header-rows: 1
 
    * - figure
-     - run C2
+     - run C3
    * - outline (um)
      - 598.806 x 374.760
    * - keep-out, x (um)
@@ -54,7 +54,7 @@ along the edge, from the origin.
    * - edge
      - layer
      - pins
-     - position (um, run C2)
+     - position (um, run C3)
    * - west
      - M4
      - ``s_axis_tdata[127:0]``, bit 0 lowest
@@ -128,9 +128,9 @@ mean insertion delay ahead of the chip registers that exchange data with it.
    :header-rows: 1
 
    * - clock
-     - SS (ps, run C2)
-     - TT (ps, run C2)
-     - FF (ps, run C2)
+     - SS (ps, run C3)
+     - TT (ps, run C3)
+     - FF (ps, run C3)
    * - ``clk``
      - 581 to 692, mean 637
      - 442 to 543, mean 493
@@ -226,7 +226,7 @@ is the inverse of its input when its length is odd.
    * - chain
      - clock
      - ports
-     - flops (run C2)
+     - flops (run C3)
    * - c = 0 to 23
      - ``clk``
      - ``scan_in[c]`` to ``scan_out[c]``
@@ -250,7 +250,7 @@ its own vias, so the chip's M8 stops at the macro's edge.
    :header-rows: 1
 
    * - figure
-     - run C2
+     - run C3
    * - M9 strap width
      - 1.6 um
    * - ``VSS`` strap x (left edge)
@@ -329,12 +329,12 @@ macro's clock insertion delay.
 .. list-table::
    :header-rows: 1
 
-   * - margin (ps, run C2)
+   * - margin (ps, run C3)
      - SS
      - TT
      - FF
    * - setup of an input
-     - 52.5
+     - 52.4
      - 41.0
      - 34.8
    * - hold of an input

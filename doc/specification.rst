@@ -847,7 +847,9 @@ There the script finds the worst paths at 6.24 and 6.80 mV to a channel cell,
 3.37 and 3.33 mV to a memory pin and 1.85 and 1.98 mV to a tile's M6 strap,
 so each path stays within its summed shares. On VDD 1.43 mV of the tile path
 lies along the tile's own M6 strap, above that row's share of 1.0 mV, and on
-VSS the M7 strap over tile 10 takes 1.02 mV of its 1.5 mV.
+VSS the M7 strap over tile 10 takes 1.02 mV of its 1.5 mV. Sign-off of the
+top of run C3 (run F17) gave the same 0.89% and 0.97% at the same cell; the
+script was not run on it.
 
 M9 is the supply pin, and sign-off holds each strap at the supply over its
 whole length. The chip's grid must therefore feed each strap along its length.
@@ -868,7 +870,10 @@ Power
 -----
 
 Power is taken from the sustained workload (``test=workload``), which streams
-128 frames of 48 beats with one beat in every cycle. The workload prints the
+128 frames of 48 beats with one beat in every cycle. The run fails below 1000
+accepted beats per 1000 cycles, and sign-off's gate-level runs pass it on
+each level's final netlist (the top of run C3 in run F17, the tile of run C1
+in its sign-off beside run C2), so the final netlists hold the rate too. The workload prints the
 times of its first and last accepted beat (``stream_start_ns`` and
 ``stream_end_ns``), and ``signoff run`` averages power over that window, from
 32,234 to 38,014 ns. Its power check simulates the final netlist without cell
