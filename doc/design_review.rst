@@ -230,7 +230,8 @@ Findings
      - The tile's abstract blocks M1 to M5 whole and on M6 only the
        tile's own shapes, so top nets cross the tiles on M6 between the
        tile's supply straps.
-     - Top global routing (runs record, Top to GDS).
+     - Top global routing (runs record, Top to GDS); run F17: routing
+       passes on the top of run C3 (no open, short or rule marker).
    * - L2
      - The tree builder puts the tiles and memories on its macro tree and
        delays every register branch by the tiles' insertion delay, up to
@@ -239,7 +240,8 @@ Findings
      - serious
      - The tiles and memories get trees of their own, aligned with the
        mean of the top's registers.
-     - Top clock tree stage (runs record, Top to GDS).
+     - Top clock tree stage (runs record, Top to GDS); run F17: clocks
+       pass, and the own clock skew check gives 95.1 ps at SS on run C3.
    * - L3
      - A table read crosses the die from a calibration memory to the
        response register in one cycle and misses by 55 ps after the tree.
@@ -257,15 +259,16 @@ Findings
      - serious
      - The flow's mode leaves out scan_en to hclk and times the reset's
        hold from the port as shift mode does.
-     - Run T8: shift hold at the synchronizer met in run F9.
+     - Run T8: shift hold at the synchronizer met in run F9, and in run
+       F17 (hold +10.0 ps at FF in shift mode).
    * - C2
      - The leaf split copies a clock gate and joins the copy's ENA and SE to
        the original's nets unbuffered (668 ps of slew in run F8).
      - serious
      - The top's nets are repaired again after the split, and scan_en and
        test_mode get buffer trees by place.
-     - Run F9: 12 pins over 320 ps, none on a gate's ENA or SE (open, see
-       V4).
+     - Run F9: 12 pins over 320 ps, none on a gate's ENA or SE. Run F17:
+       electrical passes on the top of run C3.
    * - C3
      - insert_buffer gives a buffer and its new net the same name, so the
        netlist of the scan enable tree cannot be read and its nets lose
@@ -273,7 +276,7 @@ Findings
      - serious
      - The buffer tree names the two with different stems.
      - Run F9 (rtl, structure, equiv and parasitics pass on run T8, whose
-       210 nets were renamed once).
+       210 nets were renamed once), and again in run F17.
    * - C4
      - Repair on global-route parasitics in the session of the full global
        route had not ended after 20 minutes.
@@ -288,7 +291,9 @@ Findings
      - serious
      - Repair at global route buffers the long nets (-5.4 ps there). The
        placement itself is unchanged.
-     - Run F9 (no multiplier path among the setup misses); open as a
+     - Run F9 (no multiplier path among the setup misses); run F17: setup
+       +20.2 ps, and flat timing on run C3 reads lane 3's multiplier
+       registers at +23.2 ps or more. The placement stays open as a
        floorplan matter.
    * - C6
      - The top's FF view held the arrival at a tile's clock pin as its
@@ -302,7 +307,7 @@ Findings
        cycles the beats fill 6,144.
      - moderate
      - The workload prints its stream's window and power is taken over it.
-     - Runs F9 and W1 (power).
+     - Runs F9, W1 and F17 (power over the stream window).
    * - C8
      - Clock gates are clocked early in the tree, so paths into their
        enables lose up to 330 ps (run F8).
@@ -310,7 +315,10 @@ Findings
      - Repair after the tree and at global route, with the gate copies
        buffered, takes most of them. Two remain.
      - Run F9: u_collect/u_out_gate -45.8 ps and calibration gate 4
-       -8.7 ps among 25 misses (76 in run F8); open, see V3.
+       -8.7 ps among 25 misses (76 in run F8). Run F17 passes setup, and
+       flat timing on run C3 reads the gate enables at +22.6 ps
+       (u_output/g_entry[3]) and more; the clock structure stays open,
+       see V3.
    * - V1
      - The macro trees are aligned on placement estimates, and after
        routing the tiles' and memories' clock pins came 30 to 120 ps early
@@ -324,7 +332,8 @@ Findings
        memories' setup paths met in its session (run E2).
      - Run F11 on the repaired top of run E2: setup -2.1 ps on one test
        port path (E4), no memory or tile path among the misses; run F12
-       after the second round: slack, clocks and electrical pass.
+       after the second round: slack, clocks and electrical pass, and again
+       in run F17 on the top of run C3.
    * - V2
      - The register target is the 90th percentile of the leaves, the tree
        builder adds delay buffers between gated and free branches, and the
@@ -349,7 +358,7 @@ Findings
      - Repair at global route takes 20% margins, and the post-route
        repair repairs slew and capacitance again on extracted parasitics
        with 20% margins (run E2).
-     - Run F11: electrical passes.
+     - Runs F11 and F17: electrical passes.
    * - V5
      - Clock gates on long leaf nets see up to 87.8 ps of clock slew at TT
        (u_regs/u_command_gate), since the leaf split counts only register
@@ -447,7 +456,9 @@ Findings
      - Kept timed: the locked limits give the test ports a 40% budget in
        func mode. The stage's second round splits wires over 40 um on the
        paths within its setup margin, four of them on this path.
-     - Run F12: setup +10.9 ps at SS on the top of run E2c.
+     - Run F12: setup +10.9 ps at SS on the top of run E2c; run F17 on the
+       top of run C3: +20.2 ps, and flat timing of this path +1.1 ps
+       (run C3, finding E8).
    * - E5
      - The recount's expected spread (31.2 ps) is arithmetic, and no step
        measures each macro against the mean again on the repaired and
@@ -458,7 +469,7 @@ Findings
        tile within 15.9 ps at either corner, and added one stage (tile 5).
        The stage itself does not repeat that measurement.
      - Run E2c (the recount's session); the own clock skew check passes
-       on E2 (86.0 ps at SS, 83.7 ps at FF).
+       on E2 (86.0 ps at SS, 83.7 ps at FF) and on C3 (95.1 ps, 87.0 ps).
    * - E6
      - The comments of the configuration, the script and the make file
        said that only the changed nets are routed again, while the stage
