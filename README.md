@@ -98,8 +98,10 @@ Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
 `build/LEVEL/handoff/`.
 
 `make -k signoff` rebuilds both levels to GDS, runs `signoff run` on the tile
-and then on the top, and runs the project's own checks below. It takes
-several hours.
+and then on the top, and runs the project's own checks below, one at a time.
+From an empty build folder at eight threads it takes about ten hours: the
+tile 68 min and its sign-off 47 min (run C1), the top about 5.5 h (runs C2
+and C3), its sign-off 56 min (run F17) and the own checks about 100 min.
 
 ## Checks of the project's own
 
