@@ -317,6 +317,14 @@ Timing with the views
 The Liberty views hold the functional mode only, with ``scan_en`` and
 ``test_mode`` at 0. Scan shift timing at the chip uses the netlist and SPEF.
 
+The views check times the final layout at each view's own corner, without
+derates, and holds every setup, hold and clock tree arc of the view to it
+within 0.1 ps, and every clock-to-output arc within 0.1 ps plus the delay of
+the wire from the output's last driver to its pin, which a Liberty table
+cannot hold. On the top of run C3 the largest differences were 0.00 ps on
+setup, hold and clock tree arcs and 6.2 to 6.7 ps on outputs, within their
+wires' delays.
+
 The views' arcs are written without the 5% derates. The chip's own derates
 apply to the clock-to-output and clock tree arcs, which are delays, but not
 to the setup and hold arcs of the inputs, and each output has one
