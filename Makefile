@@ -24,7 +24,13 @@ $(foreach level,ccf_tile ccf_top,$(eval $(call picture,$(level))))
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-ccf_tile signoff-ccf_top own-checks
 
-signoff: signoff-ccf_tile signoff-ccf_top own-checks
+# The top's sign-off runs beside the own checks, which only read the final files, to save about an hour.
+# Its output goes to a log of its own and is printed when both have ended.
+signoff: signoff-ccf_tile ccf_top-gds ccf_top-views
+	mkdir -p build/signoff
+	signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS) > build/signoff/ccf_top.log 2>&1 & top=$$!; \
+	  $(MAKE) -k own-checks; checks=$$?; wait $$top; signoff=$$?; cat build/signoff/ccf_top.log; \
+	  test $$checks -eq 0 -a $$signoff -eq 0
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
 OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
