@@ -503,6 +503,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - hand-off sets of both levels
      - `Hand-off views <h1_handoff.rst>`_
+   * - C4
+     - both
+     - ``make -k signoff THREADS=8 SIGNOFF_JOBS=8`` in a fresh clone of commit 09537da with an empty build folder; stopped in the top's post-route repair
+     - tile +32.6
+     - 0
+     - tile +6.5 at FF
+     -
+     - tile DRC passes; top route 0 router markers
+     - tile 11,728
+     - `Clean build for release <c4_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C3. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

@@ -47,7 +47,9 @@ which missed by 13.9 ps on C2 (design review, E8), passes by 1.1 ps after
 the third round. `make signoff` has not run as one command from an empty
 build folder: its parts ran as the make targets, recipes and sign-off
 commands of runs C1 to C3 and F17, in a clone whose flow and checks are
-those of this commit. Release 1.0 is not declared.
+those of this commit. Run C4, `make -k signoff` from an empty build folder,
+has built and signed off the tile and built the top through its route, and
+goes on from there. Release 1.0 is not declared.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -98,10 +100,11 @@ Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
 `build/LEVEL/handoff/`.
 
 `make -k signoff` rebuilds both levels to GDS, runs `signoff run` on the tile
-and then on the top, and runs the project's own checks below, one at a time.
-From an empty build folder at eight threads it takes about ten hours: the
-tile 68 min and its sign-off 47 min (run C1), the top about 5.5 h (runs C2
-and C3), its sign-off 56 min (run F17) and the own checks about 100 min.
+and then on the top, and runs the project's own checks below one at a time,
+beside the top's sign-off. From an empty build folder at eight threads it
+takes about seven and a half hours: the tile 38 min and its sign-off 17 min
+(run C4), the top about 5 h (runs C2 to C4), and its sign-off (56 min, run
+F17) beside the own checks (about 100 min).
 
 ## Checks of the project's own
 
