@@ -33,7 +33,7 @@ signoff: signoff-ccf_tile ccf_top-gds ccf_top-views
 	  test $$checks -eq 0 -a $$signoff -eq 0
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
-OWN_CHECKS := check-xcheck check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
+OWN_CHECKS := check-xcheck check-overfill check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
   check-flat-fast-func check-flat-fast-shift check-skew-slow check-skew-fast check-views-tile check-views-top \
   check-mutants
 .PHONY: $(OWN_CHECKS)
@@ -45,6 +45,10 @@ check-mutants:
 
 check-xcheck:
 	python3 tests/xcheck.py
+
+# a forced overfill of the collector's queue trips its RTL assertion, and the same traffic unforced passes
+check-overfill:
+	python3 tests/overfill.py
 
 check-scan-tile: ccf_tile-final
 	python3 tests/scan_shift.py ccf_tile build/ccf_tile/9_final/ccf_tile.v

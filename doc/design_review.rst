@@ -156,8 +156,11 @@ Findings
      - Testbench checkers attach only to the top's ports. Inner properties
        are assertions inside the RTL modules.
      - ``signoff run --only bench``, and sign-off's gate-level runs of
-       every bench run on the synthesized and final netlists (run F17). A
-       deliberate FIFO overfill that trips the RTL assertion is still open.
+       every bench run on the synthesized and final netlists (run F17).
+       ``tests/overfill.py`` (in CI) forces a third push into the
+       collector's full two-entry queue and sees the RTL assertion that no
+       record is overwritten fail in Verilator; the same traffic unforced
+       passes.
    * - R15
      - Synthesis merges the three stall copies, which have one next state.
      - minor

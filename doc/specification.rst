@@ -1289,6 +1289,14 @@ note "systemverilog assertion". A run passes when neither they nor the RTL's
 own assertions fail. Each run is one entry of the testbench's plusargs list
 and is named after it.
 
+That the RTL's own assertions are live in Verilator is shown apart from this
+bench, by ``tests/overfill.py``: a unit bench around ``ccf_collect`` forces
+the ready register of column 0's queue so that tile 0 pushes a third record
+into the full two-entry queue, and the assertion that no record is
+overwritten must fail; the same traffic without the force must fill the queue
+to two records and pass. That bench reaches inside the unit, so it is no run
+of ``ccf_top_tb``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

@@ -16,6 +16,11 @@ Each check that the project writes was run once on a bad input and failed.
      - a copy of the RTL without the reset of ``held_valid_q`` in
        ``ccf_collect``
      - ``m_axis_tvalid`` unknown at 15,590 ns, exit 1
+   * - queue overfill (``tests/overfill.py``)
+     - a copy of the RTL with the assertion that no record is overwritten
+       commented out in ``ccf_collect``
+     - ``OVERFILL FAIL: the overfill run did not trip the assertion at
+       ccf_collect.sv:146`` and exit 1
    * - flow checks after global placement
      - a constraint on a port name that matches nothing; the ``clu_*``
        output delays removed; one calibration memory moved onto another;

@@ -2,7 +2,7 @@
 # placement with its floorplan checks, and sign-off's early checks on each level
 CI_OUT := build/ci
 CI_JOBS ?= 6
-CI_STEPS := ci-model ci-xcheck ci-top-function ci-tile-function ci-tile-flow ci-early
+CI_STEPS := ci-model ci-xcheck ci-overfill ci-top-function ci-tile-function ci-tile-flow ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -15,6 +15,9 @@ ci-model:
 
 ci-xcheck:
 	python3 tests/xcheck.py
+
+ci-overfill:
+	python3 tests/overfill.py
 
 ci-top-function:
 	signoff run signoff/ccf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ccf_top

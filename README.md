@@ -112,6 +112,7 @@ F17) beside the own checks (about 100 min).
 |---|---|---|---|
 | model and cases | `python3 tests/test_model.py` | hand-worked arithmetic and the committed expectations | pass (CI) |
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
+| queue overfill | `python3 tests/overfill.py` | a forced third push into the collector's full two-entry queue trips the RTL assertion that no record is overwritten; the same traffic unforced fills the queue and passes | pass (CI) |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile of run C1 and the top of run C3 |
