@@ -75,3 +75,9 @@ export ECO_SPLIT_LENGTH := 40
 # view carries none (the tile's views check gives up to 20.1 ps on the tile alone), and 11.0 ps of port
 # budget, whose register mean is 699.2 ps flat, with the tiles' flops, and 688.2 ps in the session.
 export ECO_TILE_SETUP_MARGIN := 35
+# The third round splits a wire only above 151 um, the length below which the resizer finds that a buffer
+# adds delay (RSZ-0065 in each round's log). On the top of run C4 the second round had split wires of
+# 54.6 to 142.4 um on the test port path into tile 10, and the third round split three more of 57.5 to
+# 84.4 um there: its session read the path at -2.7 ps before them (with the tiles' margin), and flat
+# timing read it at -25.8 ps on the result, through 13 buffers between the port and the tile.
+export ECO3_SPLIT_LENGTH := 151

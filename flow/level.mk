@@ -185,8 +185,9 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
 
 # The third round, on the second one's extraction, repairs again with the tiles' clock pins held to a
 # larger setup uncertainty (flow/eco_tile_margin.sdc), so that paths into a tile keep the slack that flat
-# timing reads; the macro clock trees are not counted again, and only the changed nets are routed again.
-ECO3_SETTINGS := $(ECO_SETTINGS) ECO_TILE_SETUP_MARGIN
+# timing reads; the macro clock trees are not counted again, wires are split only above ECO3_SPLIT_LENGTH,
+# and only the changed nets are routed again.
+ECO3_SETTINGS := $(ECO_SETTINGS) ECO_TILE_SETUP_MARGIN ECO3_SPLIT_LENGTH
 $(BUILD)/8_eco3/inputs.sha: $(BUILD)/8_eco/$(DESIGN).odb $(SDC_FILE) flow/eco_tile_margin.sdc $(ECO_SCRIPT) \
   flow/final.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(ECO3_SETTINGS))
@@ -196,7 +197,7 @@ $(BUILD)/8_eco3/$(DESIGN).odb: $(BUILD)/8_eco3/inputs.sha
 	STAGE_DIR=$(@D)/extract INPUT_DB=$(BUILD)/8_eco/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_eco/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
-	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
+	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO3_SPLIT_LENGTH) $(ECO_ENV) \
 	  ECO_MACRO_CLOCKS=0 SDC_FILE=flow/eco_tile_margin.sdc ECO_BASE_SDC=$(SDC_FILE) \
 	  ECO_TILE_SETUP_MARGIN=$(ECO_TILE_SETUP_MARGIN) $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
 
