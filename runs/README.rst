@@ -505,17 +505,27 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Hand-off views <h1_handoff.rst>`_
    * - C4
      - both
-     - ``make -k signoff THREADS=8 SIGNOFF_JOBS=8`` in a fresh clone of commit 09537da with an empty build folder; stopped in the top's post-route repair
-     - tile +32.6
+     - ``make -k signoff THREADS=8 SIGNOFF_JOBS=8`` in a fresh clone of commit 09537da with an empty build folder, started again after a stop at commit 84d868e; the top's sign-off stopped after 11 minutes
+     - tile +32.6; top -5.0 at sign-off, -25.8 flat
      - 0
      - tile +6.5 at FF
      -
-     - tile DRC passes; top route 0 router markers
+     - tile DRC passes; top 0 router markers in every route
      - tile 11,728
      - `Clean build for release <c4_release_build.rst>`_
+   * - C5
+     - ``ccf_top``
+     - ``make ccf_top-gds ccf_top-views THREADS=8`` at commit 5646d4d on a copy of C4's build folder (third repair round and after), then ``signoff run signoff/ccf_top.toml -j 7 --record`` and the own checks
+     - +20.4 (flat +10.9)
+     - 0
+     - +15.4 at FF (flat +6.5)
+     -
+     - DRC on 456 windows and LVS pass; 0 router markers
+     - die 224,410
+     - `Third repair round without short splits <c5_third_round_no_split.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
-top of run C3. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

@@ -17,59 +17,59 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the top of run C3, after the three rounds of the
+The picture shows the top of run C5, after the three rounds of the
 post-route repair, at the 58% outline (drawn by `make pictures`): twelve tiles in three rows of four in index order, the
 calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
 empty keep-out in the northeast corner.
 
 ## Status
 
-The design is not signed off. The tile is implemented at the
-specification's 58% utilization (108.05 x 108.54 um, signals on M2 to M5)
-and passes every sign-off check (`SIGNOFF PASS`), in run F7 and again, the
-record included, in the clean clone of runs C1 and C2 at commit e1e4c7e.
+The design is not signed off, and release 1.0 is not declared: `make
+signoff` has not yet passed as one command from an empty build folder.
 
-The top at the 58% outline (598.81 x 374.76 um, 224,410 um2 against the
-goal of 224,800) was built by make from the empty build folder of run C1:
-route and the first two rounds of the post-route repair in run C2 (4 h
-03 min at eight threads), and the third round, final, GDS and views in run
-C3 (46 min), with no router marker after any route. Its full sign-off,
-`signoff run signoff/ccf_top.toml -j 7 --record` in the same clone (run
-F17, 56 minutes), ends `SIGNOFF OPEN ccf_top: 28 passed; open: mutants`:
-setup +20.2 ps at SS, hold +10.0 ps at FF, port skew 44.8 ps against 47.05,
-clock skew 95.1 ps, DRC and LVS by trace clean, IR 0.97%. The one open item
-is the mutants' `tool:` row in `signoff/pending` (25 of 30 caught against a
-bar of 26, the five survivors proved equivalent by `make check-mutants`), so
-the top is not signed off.
+The tile is implemented at the specification's 58% utilization (108.05 x
+108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
+PASS`, the record included), in run F7, in run C1, and in run C4, which
+built it from an empty build folder and signed it off at commit 84d868e.
 
-Every own check passes on the layouts of C1 and C3. Flat setup in func mode,
-which missed by 13.9 ps on C2 (design review, E8), passes by 1.1 ps after
-the third round. `make signoff` has not run as one command from an empty
-build folder: its parts ran as the make targets, recipes and sign-off
-commands of runs C1 to C3 and F17, in a clone whose flow and checks are
-those of this commit. Run C4, `make -k signoff` from an empty build folder,
-has built and signed off the tile and built the top through its route, and
-goes on from there. Release 1.0 is not declared.
+Run C4, `make -k signoff` from an empty build folder, built the top, but
+its post-route repair split short wires on the test port path into tile 10
+and the top missed setup there by 5.0 ps at sign-off and by 25.8 ps in flat
+timing. The third round now splits only wires above 151 um, the resizer's
+own figure for the shortest wire that a buffer speeds up. Run C5 repeated
+that round, final, GDS and views on C4's database of the second round
+(commit 5646d4d, 62 min). Its full sign-off, `signoff run
+signoff/ccf_top.toml -j 7 --record`, passes every group but two: setup
++20.4 ps at SS, hold +15.4 ps at FF, port skew 36.0 ps against 47.05, clock
+pin slew 22.9 ps, DRC on 456 windows and LVS by trace clean, IR 0.88% VDD
+and 0.91% VSS. The mutants stay open on their `tool:` row in
+`signoff/pending` (25 of 30 caught against a bar of 26, the five survivors
+proved equivalent by `make check-mutants`). The levels group failed
+because the copied build folder of C5 held no sign-off folder of the tile
+when the run began; it is the setup of that run and not of the design, and
+is recorded with its rerun in the runs record, Third repair round without
+short splits. Every own check passes on the top of C5: flat setup +10.9 ps
+in func mode at SS, flat hold +6.5 ps at FF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +20.2 ps; flat +1.1 ps (own check) | F7, F17, C3 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top +10.0 ps; flat +6.5 ps | F7, F17, C3 |
-| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +462.8 ps setup, +10.0 ps hold | F7, F17 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +20.4 ps; flat +10.9 ps (own check) | F7, C5 |
+| hold at FF | WNS >= 0 | tile +6.5 ps; top +15.4 ps; flat +6.5 ps | F7, C5 |
+| scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 44 | bench |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, F17, M2 |
-| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, F17 |
+| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, C5 |
+| coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, C5 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | 598.81 x 374.76 um (1.598:1), 224,410 um2 | T8 floorplan |
-| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C3, own check |
+| keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C5, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
 | channels between tiles | at most 10 um | 9.72 to 9.88 um | T4 floorplan |
-| SLVT share | at most 32% | tile 22.6%, top's own cells 17.0%, whole design 22.0% | C3, own check |
-| clock skew, top and tiles | 100 ps | 95.1 ps at SS, 87.0 ps at FF (C3); port skew 44.8 ps against 47.05 | own check, F17 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.89% VDD, 0.97% VSS with each tile at 3.06 mW | C2 (tile sign-off beside it), F17 |
+| SLVT share | at most 32% | tile 22.6%, top's own cells 16.9%, whole design 22.0% | C5, own check |
+| clock skew, top and tiles | 100 ps | 86.9 ps at SS, 83.8 ps at FF; port skew 36.0 ps against 47.05 | C5 (own check and sign-off) |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.88% VDD, 0.91% VSS | C2 (tile sign-off beside it), C5 |
 | power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW (top of C2), each tile at its figure | W1, F17, W3, W4 |
-| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC, LVS by trace, no router marker) | F7, F17 |
+| DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, C5 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
 open stands in `signoff/pending`.
@@ -115,12 +115,12 @@ F17) beside the own checks (about 100 min).
 | queue overfill | `python3 tests/overfill.py` | a forced third push into the collector's full two-entry queue trips the RTL assertion that no record is overwritten; the same traffic unforced fills the queue and passes | pass (CI) |
 | floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
-| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile of run C1 and the top of run C3 |
-| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C3 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
-| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | pass on the top of run C3: func setup +1.1 ps (stall +27.4 ps), func hold +6.5 ps, shift setup +462.8 ps, shift hold +6.5 ps (C2: func setup -13.9 ps, design review E8) |
-| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C3: 95.1 ps at SS, 87.0 ps at FF |
-| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass at SS, TT and FF on the tile of run C1 (in C2's clone) and the top of run C3; margins beyond the views at SS: tile 20.1 ps, top 52.4 ps on an input's setup |
+| scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile and the top of run C5 |
+| layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C5 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
+| flat timing | `make check-flat-slow-func` (and `-slow-shift`, `-fast-func`, `-fast-shift`) | setup at SS and hold at FF across the hierarchy, each tile's SPEF by instance, the stall to every tile clock-gate enable | pass on the top of run C5: func setup +10.9 ps (stall +31.6 ps), func hold +6.5 ps, shift setup +469.1 ps, shift hold +6.5 ps; fails on run C4 (func setup -25.8 ps, runs record, Clean build for release) |
+| clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C5: 86.9 ps at SS, 83.8 ps at FF |
+| Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass at SS, TT and FF on the tile and the top of run C5; margins beyond the views at SS: tile 20.1 ps, top 50.2 ps on an input's setup |
 | power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3, on the top of C2 at SS (run W4) and on the top of C3 at TT (run F17), each with the tile's folder of its corner |
-| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C2's clone, about 40 minutes on two threads (the longest proof 2,162 s) |
+| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C5's clone, 31 minutes on two threads |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
