@@ -84,3 +84,8 @@ the power group counted each tile by its Liberty view alone and recorded
 ``signoff run signoff/ccf_top.toml --only levels,power --record``, whose
 result is below. ``--only power,ir`` on the same files gave 132.55 mW at
 TT with each tile at 3.059 mW, and IR 0.88% and 0.91%.
+
+That run, from 03:11 to 03:16 UTC, passed both: ``PASS levels 1 of 1``
+and ``PASS power 4 of 4`` with 132.55 mW at TT, each tile at 3.059 mW, and
+wrote that figure to ``runs/signoff.csv``. The top's rows of that file
+are C5's: 16 figures from the full run and power from this one.

@@ -19,16 +19,16 @@ ccf_top,bench_frame_latency_cycles,44
 ccf_top,bench_input_beats_per_kcycle,1000
 ccf_top,bench_stream_end_ns,38014
 ccf_top,bench_stream_start_ns,32234
-ccf_top,cell_area_um2,8765.22
+ccf_top,cell_area_um2,8769.43
 ccf_top,core_area_um2,222310
 ccf_top,die_area_um2,224409
 ccf_top,excepted_endpoints,348
 ccf_top,exceptions,10
-ccf_top,hold_slack_ns,0.010034
+ccf_top,hold_slack_ns,0.015425
 ccf_top,max_delays_ns,0.941
 ccf_top,period_ns,0.941
-ccf_top,power_mw,132.568
-ccf_top,setup_slack_ns,0.020165
+ccf_top,power_mw,132.55
+ccf_top,setup_slack_ns,0.020444
 ccf_top,synth_cells,55008
 ccf_top,timed_endpoints,24383
-ccf_top,wire_length_um,710027
+ccf_top,wire_length_um,710693
