@@ -127,3 +127,7 @@ adds delay (RSZ-0065, printed in each round's log), and the split length of
 the second and third rounds is 40 um. The third round now splits only
 above 151 um (``ECO3_SPLIT_LENGTH``), which leaves the first two rounds and
 their stamps as they are. Run C5 tries that on C4's second-round database.
+
+Run W6 is ``signoff run --only power`` on C4's tile with ``[power] corner =
+"SS"`` (a copy of the configuration): 3.5606 mW over the stream window, as
+in run W3.

@@ -68,7 +68,7 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | SLVT share | at most 32% | tile 22.6%, top's own cells 16.9%, whole design 22.0% | C5, own check |
 | clock skew, top and tiles | 100 ps | 86.9 ps at SS, 83.8 ps at FF; port skew 36.0 ps against 47.05 | C5 (own check and sign-off) |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.88% VDD, 0.91% VSS | C2 (tile sign-off beside it), C5 |
-| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.57 mW; SS: tile 3.56 mW, top 132.24 mW (top of C2), each tile at its figure | W1, F17, W3, W4 |
+| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.55 mW (C5); SS: tile 3.56 mW (W6, on C4's tile), top 132.24 mW (top of C2), each tile at its figure | W1, C5, W6, W4 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, C5 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
@@ -85,7 +85,8 @@ Debian packages that are missing and then runs the test command:
     make ci
 
 It runs the model's self-test and the check of every committed case against
-the model, the four-state simulation after reset, `signoff run --only
+the model, the four-state simulation after reset, the queue overfill
+check, `signoff run --only
 lock,design,bench,mutants` at both levels, the tile through global placement
 with its floorplan and scan checks, and `signoff run --early` on the placed
 tile and on the synthesized top.
