@@ -134,7 +134,13 @@ if {[setting_on ECO_MACRO_CLOCKS]} {
     set done 0
     if {$count > 0} {
       for {set stage 0} {$stage < $count} {incr stage} {
-        delay_stage $buffer eco[incr index]
+        # A stage that an earlier round put ahead of this buffer may hold the next name, and the database
+        # then makes no instance (dbInst_create gives NULL): the number is taken past the names in use.
+        incr index
+        while {[$block findInst [$buffer getName]_delayeco$index] ne "NULL"} {
+          incr index
+        }
+        delay_stage $buffer eco$index
         incr done
       }
       incr added_stages $done
