@@ -26,7 +26,9 @@ SIGNOFF_JOBS ?= 8
 
 # The top's sign-off runs beside the own checks, which only read the final files, to save about an hour.
 # Its output goes to a log of its own and is printed when both have ended.
-signoff: signoff-ccf_tile ccf_top-gds ccf_top-views
+# The top's views hold its GDS. They are one make of the level, so that under -k a failed stage is not
+# started a second time by another target of the same level.
+signoff: signoff-ccf_tile ccf_top-views
 	mkdir -p build/signoff
 	signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS) > build/signoff/ccf_top.log 2>&1 & top=$$!; \
 	  $(MAKE) -k own-checks; checks=$$?; wait $$top; signoff=$$?; cat build/signoff/ccf_top.log; \
@@ -64,7 +66,7 @@ check-views-top: ccf_top-check-views
 check-targets: ccf_top-eco
 	python3 tests/check_targets.py $(ROUTED_ccf_tile) $(ROUTED_ccf_top)
 
-signoff-ccf_tile: ccf_tile-gds ccf_tile-views
+signoff-ccf_tile: ccf_tile-views
 	signoff run signoff/ccf_tile.toml -j $(SIGNOFF_JOBS)
 
 signoff-ccf_top: ccf_top-gds signoff-ccf_tile
