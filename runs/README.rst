@@ -523,6 +523,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - DRC on 456 windows and LVS pass; 0 router markers
      - die 224,410
      - `Third repair round without short splits <c5_third_round_no_split.rst>`_
+   * - C6
+     - both
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 3432d2f with an empty build folder; the top's second repair round stopped on a name clash, and the run was stopped
+     - tile +32.6; top +1.6 in the second round's session (fixed script, by hand)
+     - 0
+     - tile +6.5 at FF
+     -
+     - tile DRC passes; top 0 router markers in the route and the first round
+     - tile 11,728
+     - `Clean build for release, second attempt <c6_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

@@ -27,6 +27,18 @@ empty keep-out in the northeast corner.
 The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
 
+Run C6, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
+empty build folder at commit 3432d2f, rebuilt the tile byte for byte and
+signed it off again, and routed the top and its first repair round with
+no router marker. The second repair round then stopped: a delay stage that
+it added to a macro's clock buffer took a name that the first round had
+given, and the database made no instance. Commit eebab91 numbers each
+stage past the names in use, and the top Makefile no longer starts a failed
+stage of a level a second time under `make -k` (commit ac5b4f8). The second
+round with the fix, run by hand on C6's first round, is in the runs record
+(Clean build for release, second attempt); the third round, sign-off and
+own checks were not run on it.
+
 The tile is implemented at the specification's 58% utilization (108.05 x
 108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
 PASS`, the record included), in run F7, in run C1, and in run C4, which
@@ -104,8 +116,10 @@ Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
 and then on the top, and runs the project's own checks below one at a time,
 beside the top's sign-off. From an empty build folder at eight threads it
 takes about seven and a half hours: the tile 38 min and its sign-off 17 min
-(run C4), the top about 5 h (runs C2 to C4), and its sign-off (56 min, run
-F17) beside the own checks (about 100 min).
+(run C4), the top about 5 h (runs C2 to C4), and its sign-off (56 to 80 min,
+runs F17 and C5) beside the own checks (about 100 min). `TOP_THREADS` sets
+the top's thread count apart from `THREADS`; at 14 the top's detailed
+routing took 7 to 17% less time than at 8 (run C6).
 
 ## Checks of the project's own
 
