@@ -92,3 +92,25 @@ The second round with the fixed script was run by hand on C6's first-round
 database and extraction, with the stage's own settings and 14 threads, in
 a scratch folder. Its result is below; the third round, final, views and
 sign-off were not run on it.
+
+It ran from 08:42 to 09:20 UTC. The recount added one stage (tile 0, under
+the next free name) and took five out, from calibration memories that the
+first round had set 10.7 to 18.8 ps late at SS. The first round's
+removal path had not run before, and it ran here without error. No wire
+was split. The round added 12 cells, resized 20 and removed 5.
+
+.. list-table:: Second round on C6's first round, fixed script
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - session before repair, setup at SS
+     - -29.0 ps (u_input/framing_error_q); tile 10 scan_in[1] +1.59 ps
+   * - after the recount, largest macro offset from the registers' mean
+     - 33.1 ps
+   * - session after repair (new nets without wires), setup SS, hold FF
+     - +1.6 ps, +11.6 ps
+   * - nets routed again, nets keeping their wires
+     - 59 (12 new), 72,146
+   * - detailed routing
+     - 1,905 s, 72,217 nets routed, 0 router markers
