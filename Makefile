@@ -24,15 +24,19 @@ $(foreach level,ccf_tile ccf_top,$(eval $(call picture,$(level))))
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-ccf_tile signoff-ccf_top own-checks
 
-# The top's sign-off runs beside the own checks, which only read the final files, to save about an hour.
-# Its output goes to a log of its own and is printed when both have ended.
-# The top's views hold its GDS. They are one make of the level, so that under -k a failed stage is not
-# started a second time by another target of the same level.
-signoff: signoff-ccf_tile ccf_top-views
+# The tile's sign-off runs beside the top's build, and the top's sign-off beside the own checks, which only
+# read the final files; each saves about half an hour. The sign-off runs write logs of their own, which
+# are printed when the runs beside them have ended. The top's views hold its GDS. They are one make of the
+# level, so that under -k a failed stage is not started a second time by another target of the same level.
+signoff: ccf_tile-views
 	mkdir -p build/signoff
-	signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS) > build/signoff/ccf_top.log 2>&1 & top=$$!; \
+	signoff run signoff/ccf_tile.toml -j $(SIGNOFF_JOBS) > build/signoff/ccf_tile.log 2>&1 & tile=$$!; \
+	  $(MAKE) -k ccf_top-views; views=$$?; wait $$tile; tile=$$?; cat build/signoff/ccf_tile.log; \
+	  test $$views -eq 0 || { echo "signoff: the top's build failed"; exit 1; }; \
+	  signoff run signoff/ccf_top.toml -j $(SIGNOFF_JOBS) > build/signoff/ccf_top.log 2>&1 & top=$$!; \
 	  $(MAKE) -k own-checks; checks=$$?; wait $$top; signoff=$$?; cat build/signoff/ccf_top.log; \
-	  test $$checks -eq 0 -a $$signoff -eq 0
+	  echo "signoff: tile sign-off exit $$tile, top sign-off exit $$signoff, own checks exit $$checks"; \
+	  test $$tile -eq 0 -a $$checks -eq 0 -a $$signoff -eq 0
 
 # the project's own checks on the final netlists and layouts; make -k runs every one of them
 OWN_CHECKS := check-xcheck check-overfill check-scan-tile check-scan-top check-targets check-flat-slow-func check-flat-slow-shift \
