@@ -533,6 +533,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - tile DRC passes; top 0 router markers in the route and the first round
      - tile 11,728
      - `Clean build for release, second attempt <c6_release_build.rst>`_
+   * - C7
+     - both
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 717884c with an empty build folder; stopped during the top's sign-off with the working period
+     - tile +32.6; top sign-off slack group passes, flat -20.6 (own check)
+     - 0
+     - tile +6.5 at FF; flat +6.5 at FF
+     -
+     - tile DRC passes; top routing and LVS pass, 0 router markers; top port skew 55.2 ps at TT and 59.0 ps at FF against 47.05 (fail)
+     - tile 11,728
+     - `Clean build for release, third attempt <c7_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

@@ -27,17 +27,18 @@ empty keep-out in the northeast corner.
 The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
 
-Run C6, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
-empty build folder at commit 3432d2f, rebuilt the tile byte for byte and
-signed it off again, and routed the top and its first repair round with
-no router marker. The second repair round then stopped: a delay stage that
-it added to a macro's clock buffer took a name that the first round had
-given, and the database made no instance. Commit eebab91 numbers each
-stage past the names in use, and the top Makefile no longer starts a failed
-stage of a level a second time under `make -k` (commit ac5b4f8). The second
-round with the fix, run by hand on C6's first round, is in the runs record
-(Clean build for release, second attempt); the third round, sign-off and
-own checks were not run on it.
+Run C7, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
+empty build folder at commit 717884c, built both levels to their views in
+one command in 4 h 27 min, with no router marker in the top's route and
+its three repair rounds, and signed the tile off again (`SIGNOFF PASS`, 27
+passed). The top's sign-off failed its clocks group: port-register skew
+55.2 ps at TT and 59.0 ps at FF against 47.05, on the first flop of scan
+chain 22, which sits behind two delay stages that the tree builder put
+ahead of its leaf buffer. The own flat timing check at SS in func mode
+failed by 20.6 ps on the test port path into tile 10 (finding E8). The run
+was stopped with the working period while the top's DRC, mutants and
+record were still running. The runs record (Clean build for release,
+third attempt) holds its parts, times and verdicts.
 
 The tile is implemented at the specification's 58% utilization (108.05 x
 108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
