@@ -159,6 +159,13 @@ if {[setting_on ECO_MACRO_CLOCKS]} {
   tee -append -file $reports { timing_summary "after the macro clock recount" }
 }
 
+# registers at ports
+if {[setting_on ECO_PORT_REGISTERS]} {
+  source flow/macro_clock.tcl
+  source flow/port_registers.tcl
+  tee -append -file $reports [list puts [align_port_registers $::env(ECO_PORT_SKEW) 80 24.0 14.4]]
+}
+
 # repair
 set repair_args {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {

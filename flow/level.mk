@@ -163,9 +163,9 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 # first one's extraction, splits long wires on the remaining critical paths with a smaller patch, whose
 # unchanged nets keep their wires.
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
-  ECO_SPLIT_LENGTH ECO_FINAL_HOLD_MARGIN
+  ECO_SPLIT_LENGTH ECO_FINAL_HOLD_MARGIN ECO_PORT_REGISTERS ECO_PORT_SKEW
 $(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/final.tcl flow/load.tcl \
-  flow/macro_clock.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
+  flow/macro_clock.tcl flow/port_registers.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 ECO_ENV = SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
@@ -176,6 +176,7 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
 	STAGE_DIR=$(@D)/round1 INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_KEEP_WIRES=0 ECO_SPLIT_LENGTH= $(ECO_ENV) \
+	  ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/round1/eco.log
 	STAGE_DIR=$(@D)/extract1 INPUT_DB=$(@D)/round1/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract1/final.log

@@ -1,7 +1,6 @@
 # The top's chains are stitched by location after global placement. Chain 2t+k passes tile t's chain k and
 # a share of the top's core flops from one strip or channel of the floorplan, which it takes in ahead of the
-# tile chain or behind it, whichever joins the south-edge ports with shorter hops. The last chain holds the
-# hclk flops.
+# tile chain. The last chain holds the hclk flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -487,17 +486,18 @@ proc settle {targets} {
   }
 }
 
-# best way to join a share, whose ends are first and last, into its chain: ahead of the tile chain (from the
-# scan input port to the tile) or behind it (from the tile to the scan output port). Returns the weighed
-# hops, the side and the two points that the share joins.
+# best way to join a share, whose ends are first and last, into its chain, ahead of the tile chain (from the
+# scan input port to the tile). Returns the weighed hops, the side and the two points that the share joins.
+# A share is never joined behind the tile chain, which would drive the tile's scan input from the port. The
+# tile's flops are clocked about 90 ps ahead of the top registers' mean, from which the port's budget
+# counts, and its scan inputs carry hold buffers, so on the top of run C7 scan_in[21] into tile 10 missed
+# flat setup by 20.6 ps at SS, while the tiles' scan outputs to their ports met setup with 37 ps or more.
 proc joined {ends first last} {
   lassign $ends port_in tile_in tile_out port_out
   set options {}
   foreach {from to} [list $first $last $last $first] {
     lappend options [list [weighed [list [distance $port_in $from] [distance $to $tile_in] [distance $tile_out $port_out]]] \
       ahead $port_in $tile_in]
-    lappend options [list [weighed [list [distance $port_in $tile_in] [distance $tile_out $from] [distance $to $port_out]]] \
-      behind $tile_out $port_out]
   }
   return [lindex [lsort -real -index 0 $options] 0]
 }
