@@ -154,6 +154,9 @@ proc align_port_registers {limit reach_um step_slow step_fast} {
           [$inst getName] [expr {-$slow}] [expr {-$fast}] $count]
       }
     }
+    if {$best_reach > $limit} {
+      puts [format "eco: port register %s stays %.1f ps from the mean at the worse corner" [$inst getName] $best_reach]
+    }
     set worst_after [expr {max($worst_after, $best_reach)}]
   }
   return [format "eco: %d registers at ports, %d over %.1f ps from the registers' mean, %d moved earlier, %d\
