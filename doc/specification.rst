@@ -484,13 +484,18 @@ its long side and cut into consecutive shares, one for each of its
 chains. The shares are assigned to the chains at the least total cost over
 all chains, where the cost of a chain is the sum of the cubed lengths of its
 hops between the scan ports, the tile's scan pins and the two ends of the
-share. The cube makes the longest hops count most. A share is joined either
-ahead of its tile chain, from ``scan_in[c]`` to the tile's ``scan_in``, or
-behind it, from the tile's ``scan_out`` to ``scan_out[c]``, and in the
-direction of lower cost. Where the share is behind, the scan input of the tile is
-driven from ``scan_in[c]`` as in the RTL. A flop that came from a region too small
-for a chain is moved to the place in its own chain where it adds the least
-length.
+share. The cube makes the longest hops count most. A share is joined ahead of
+its tile chain, from ``scan_in[c]`` to the tile's ``scan_in``, in the
+direction of lower cost, and the tile's ``scan_out`` drives ``scan_out[c]`` as
+in the RTL. A flop that came from a region too small for a chain is moved to
+the place in its own chain where it adds the least length.
+
+A share is never joined behind its tile chain, because a scan input port would
+then drive the tile directly. The tile's flops are clocked about 90 ps ahead
+of the top registers' mean, from which the port budgets count, and the tile's
+scan inputs carry its hold buffers. In run C7, where shares could join on
+either side, ``scan_in[21]`` into tile 10 missed flat setup by 20.6 ps at SS,
+while every tile's scan output met setup at its port with 37 ps or more.
 
 The ``hclk`` chain is one serpentine over the ``hclk`` flops, turned so that it
 runs from ``scan_in[K-1]`` to ``scan_out[K-1]``.
@@ -1169,16 +1174,33 @@ in a session of its own. The first round takes these steps:
    that brings its registers nearest the mean of the top's registers at the
    worse of SS and FF, with the same stage delays and tile window as the clock
    stage. A stage stands beside the macro's buffer, so its wire is short.
-2. ``repair_design`` with 20% slew and capacitance margins and the 150 um wire
+2. The registers at ports are measured against the same mean. A register
+   more than 30 ps from it at SS or FF is moved. A late one takes its clock
+   from the earlier buffer of its own branch, below its clock gate and within
+   80 um, that brings it nearest the mean, and an early one gets up to four
+   BUFx4 delay stages of its own.
+3. ``repair_design`` with 20% slew and capacitance margins and the 150 um wire
    limit.
-3. Setup repair by sizing only, with scan_en held low and a 20 ps margin
+4. Setup repair by sizing only, with scan_en held low and a 20 ps margin
    (the resizer's buffering stops on routed nets, RSZ-0074), then hold repair
    with a 20 ps margin and scan_en free.
-4. Legal placement of the new and resized cells, every other cell locked.
-5. Global routing of the changed nets, then detailed routing of every signal
+5. Legal placement of the new and resized cells, every other cell locked.
+6. Global routing of the changed nets, then detailed routing of every signal
    net from its guides, and filler.
 
-The second round repeats them on the first round's extraction with a hold
+The registers at ports are those whose data input an input port reaches, or
+whose output reaches an output port, through combinational cells, with the
+clocks, ``scan_en`` and ``test_mode`` left out. The clock stage balances the
+registers to a target at the 90th percentile of the leaves, on placement
+estimates and at the slow corner only. On the top of run C7 the first flop of
+scan chain 22 stood behind two delay stages and was 2.5 ps late at the slow
+corner on those estimates, but 46.3 ps late at SS and 59.1 ps at FF on the
+first extraction of the route, and sign-off read 55.2 ps at TT and 59.0 ps at
+FF after the three rounds, against 47.05 ps allowed (5% of the period). On that
+route the step moved 13 of 585 registers and expected the worst within 39.2 ps
+of the mean, against 250 moved at a 15 ps limit.
+
+The second round repeats them, without step 2, on the first round's extraction with a hold
 margin of 10 ps, and after the setup sizing splits every wire longer than
 40 um between a driver and a load on a path within the setup margin by a
 BUFx12f at its middle, then sizes again. Its patch is small, so the unchanged
