@@ -73,9 +73,10 @@ export ECO_SPLIT_LENGTH := 40
 # the slow or the fast corner (flow/port_registers.tcl). On the routed top of run C7 that moved 13 of 585,
 # where 15 ps would have moved 250, and it left the rest within 39.2 ps of the mean, of 47.05 ps allowed.
 # That run's first extraction read the worst register at 46.3 ps (SS) and 59.1 ps (FF), and its sign-off,
-# after three rounds, 46.1 and 59.0 ps.
-export ECO_PORT_REGISTERS := 1
-export ECO_PORT_SKEW := 30
+# after three rounds, 46.1 and 59.0 ps. The two settings are not exported: the round-1 recipe passes them,
+# and the later rounds run without the step.
+ECO_PORT_REGISTERS := 1
+ECO_PORT_SKEW := 30
 # The third round holds each tile's clock pin to a setup uncertainty larger by ECO_TILE_SETUP_MARGIN ps.
 # On the top of run C2 flat timing read the two test-port paths into tiles 8 and 10 33.4 and 28.8 ps
 # later than the repair's session: 22.4 and 17.6 ps inside the tile, where the tile's derates act and its
