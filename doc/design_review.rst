@@ -8,8 +8,9 @@ so they are kept here too. Cases C1 to C8 came from timing closure of the
 top, and cases V1 to V9 from a review of the changed layer plan, power grid
 and clock structure against the requirements, read on the routed top of run
 T8. Cases E1 to E7 came from a review of the post-route repair stage and its
-macro clock recount, read on run E2, and case E8 from the own flat timing
-of the clean build C2. Each row gives the
+macro clock recount, read on run E2, case E8 from the own flat timing
+of the clean build C2, and case E9 from the top's sign-off of the clean
+build C7. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -502,3 +503,23 @@ Findings
        (specification, section Post-route repair).
      - Run C3: ``make check-flat-slow-func`` passes (+1.1 ps, stall
        +27.4 ps), against -13.9 ps on 2 endpoints on the top of run C2.
+       Run C7: the margin did not hold on another tree; flat setup
+       -20.6 ps on ``scan_in[21]`` into tile 10, because the share drove the
+       tile's early-clocked, hold-buffered scan input. Every top share now
+       joins ahead of its tile chain (specification, section Chain order),
+       so that no test port drives a tile's scan input; run C8 built that
+       top but was lost before its flat timing.
+   * - E9
+     - The tree builder may put delay stages ahead of a leaf buffer that
+       also clocks a register at a port, and no step measures the port
+       registers after the tree. On the top of run C7 the first flop of
+       scan chain 22 stood 55.2 ps (TT) and 59.0 ps (FF) from the
+       registers' mean at sign-off, against 47.05 ps.
+     - moderate
+     - The first post-route repair round moves each register at a port
+       that stands more than 30 ps from the registers' mean at SS or FF:
+       a late one onto an earlier buffer of its branch, an early one behind
+       delay stages (specification, section Post-route repair).
+     - Run C8's first round moved six registers, that one among them, and
+       named three that it left; the top's sign-off of a build with the
+       step has not been read.

@@ -543,6 +543,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - tile DRC passes; top routing and LVS pass, 0 router markers; top port skew 55.2 ps at TT and 59.0 ps at FF against 47.05 (fail)
      - tile 11,728
      - `Clean build for release, third attempt <c7_release_build.rst>`_
+   * - C8
+     - ``ccf_top``
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a clone of commit cbd17f1, with the tile and the top's first three stages copied from C7; lost with the machine in the third repair round
+     - top +20.4 in the second round's session
+     -
+     - top +17.5 in the second round's session
+     -
+     - 0 router markers in the route and the first two rounds
+     -
+     - `Registers at ports and chains that join ahead <c8_port_registers.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
