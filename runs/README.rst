@@ -473,6 +473,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - 25 of 30, 18 of 20 caught; the same five survivors
      - `Third round of the post-route repair <c3_third_round.rst>`_
+   * - M3
+     - ``ccf_top``
+     - ``signoff run --only mutants -j 4`` at commit 0383fbf, signoff 1.6d, 1,097 s
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 18 of 20 caught; the same five survivors (2, 8, 12, 15, 16)
+     - `Registers at ports and chains that join ahead <c8_port_registers.rst>`_
    * - C3
      - ``ccf_top``
      - ``make ccf_top-gds ccf_top-views THREADS=8`` in the clean clone of run C2, brought to commit 1e2bd7a: the third round of the post-route repair

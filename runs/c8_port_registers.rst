@@ -73,3 +73,12 @@ What it showed
 
 Not run or not read: the third round, the top's views, the top's sign-off,
 the own checks and the tile's sign-off verdict of this run.
+
+Mutants again
+-------------
+
+Run M3, ``signoff run signoff/ccf_top.toml --only mutants -j 4`` at commit
+0383fbf under signoff 1.6d (1,097 s), drew the same mutants as M1 and M2
+and left the same five survivors (2, 8, 12, 15 and 16; control 103 and
+108): ``OPEN mutants``, 25 of 30 caught against 85%. The item stays on its
+``tool:`` row, with ``make check-mutants`` standing in.
