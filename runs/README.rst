@@ -563,6 +563,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers in the route and the first two rounds
      -
      - `Registers at ports and chains that join ahead <c8_port_registers.rst>`_
+   * - C9
+     - both
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 0383fbf with an empty build folder; stopped in the top's second repair round with the working period
+     - tile +32.6; top -79.0 in the first round's session (``scan_out[16]``)
+     - 0
+     - tile +6.5 at FF; top +20.0 at FF in the first round's session
+     -
+     - tile DRC passes; top 0 router markers in the route and the first round
+     - tile 11,728
+     - `Clean build for release, fourth attempt <c9_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

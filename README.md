@@ -27,18 +27,23 @@ empty keep-out in the northeast corner.
 The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
 
-Run C7, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
-empty build folder at commit 717884c, built both levels to their views in
-one command in 4 h 27 min, with no router marker in the top's route and
-its three repair rounds, and signed the tile off again (`SIGNOFF PASS`, 27
-passed). The top's sign-off failed its clocks group: port-register skew
-55.2 ps at TT and 59.0 ps at FF against 47.05, on the first flop of scan
-chain 22, which sits behind two delay stages that the tree builder put
-ahead of its leaf buffer. The own flat timing check at SS in func mode
-failed by 20.6 ps on the test port path into tile 10 (finding E8). The run
-was stopped with the working period while the top's DRC, mutants and
-record were still running. The runs record (Clean build for release,
-third attempt) holds its parts, times and verdicts.
+Run C9, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
+empty build folder at commit 0383fbf, signed the tile off again
+(`SIGNOFF PASS`, 26 passed, and the lock compared in a run of its own) and
+built the top through its route and first repair round with no router
+marker; the working period ended in the second round, before the top's
+views and sign-off (runs record, Clean build for release, fourth attempt).
+It is the first clean build with every scan share joined ahead of its tile
+chain and with the first repair round's step for registers at ports, which
+moved six of the nine port registers more than 30 ps from the mean and
+left three. Run C8, the same steps on a partly copied build, was lost with
+its machine in the third round after the second round had brought the
+session's setup to +20.4 ps (runs record, Registers at ports and chains
+that join ahead). Run C7, the clean build before them, failed the top's
+port-register skew (55.2 ps at TT against 47.05) and the own flat setup
+check at SS by 20.6 ps on the test port path into tile 10 (runs record,
+Clean build for release, third attempt); what the two fixes give at
+sign-off has not yet been read.
 
 The tile is implemented at the specification's 58% utilization (108.05 x
 108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
