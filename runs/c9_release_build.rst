@@ -72,8 +72,9 @@ The run repeats C8's first round on a clean build: the same macro clock
 stages, the same port registers moved and left, and the same test port
 path ``scan_out[16]`` from tile 8 left for the second round's wire splits.
 Each stage of the top ran 1.5 to 2 times as long as in C7 on this machine,
-with the same thread counts, so that the views would come about 6 h 20 min
-after the start and the top's sign-off about 80 minutes later; the run was
+with the same thread counts. Estimated from those times (not measured),
+the views would have come about 6 h 20 min after the start and the top's
+sign-off about 80 minutes later (C5's took 80 minutes); the run was
 stopped before them with the working period.
 
 A weakness seen in the logs and not fixed: the repair sessions' read of
