@@ -484,18 +484,30 @@ its long side and cut into consecutive shares, one for each of its
 chains. The shares are assigned to the chains at the least total cost over
 all chains, where the cost of a chain is the sum of the cubed lengths of its
 hops between the scan ports, the tile's scan pins and the two ends of the
-share. The cube makes the longest hops count most. A share is joined ahead of
-its tile chain, from ``scan_in[c]`` to the tile's ``scan_in``, in the
-direction of lower cost, and the tile's ``scan_out`` drives ``scan_out[c]`` as
-in the RTL. A flop that came from a region too small for a chain is moved to
+share. The cube makes the longest hops count most. A share is joined around
+its tile chain, in the direction of lower cost. Its first half runs from
+``scan_in[c]`` to the tile's ``scan_in``, and its second half from the tile's
+``scan_out`` to ``scan_out[c]``. The cut falls after half the share's flops,
+or one flop later where it would part a synchronizer's two stages. For the cost the middle of the share is taken halfway between
+its ends. A flop that came from a region too small for a chain is moved to
 the place in its own chain where it adds the least length.
 
-A share is never joined behind its tile chain, because a scan input port would
-then drive the tile directly. The tile's flops are clocked about 90 ps ahead
-of the top registers' mean, from which the port budgets count, and the tile's
-scan inputs carry its hold buffers. In run C7, where shares could join on
-either side, ``scan_in[21]`` into tile 10 missed flat setup by 20.6 ps at SS,
-while every tile's scan output met setup at its port with 37 ps or more.
+Every scan port therefore meets a flop of the top, clocked near the
+registers' mean, from which the port budgets count. A scan input port that
+drives a tile directly meets the tile's hold buffers on its scan input, and
+a tile's scan output that drives its port adds the tile's own 428 ps from
+clock pin to scan output to the wire. In run C7, where a share joined on the
+side of shorter hops, ``scan_in[21]`` into tile 10 missed flat setup by
+20.6 ps at SS. In runs C8 and C9, where every share joined ahead of its tile
+chain, ``scan_out[16]`` from tile 8 read -97.2 and -79.0 ps at SS after the
+first repair round, and C9's sign-off failed its slack item on that path alone (-191.6 ps at SS,
+-55.4 ps at TT). On the same synthesis, floorplan and grid as C9, the
+stitching around the tile chains (run A1) gave, at the clock tree on
+placement estimates at SS, every scan output +9.9 ps or more
+(``scan_out[16]`` +35.1 ps, against -87.3 ps in C9 at the same stage) and
+every scan input +53.0 ps or more (C9: +40.4 ps); global routing left 10
+overflowed edges on M6 (C9: 5) and 1.7% more wire, and the scan shift of the
+25 chains passed on that netlist.
 
 The ``hclk`` chain is one serpentine over the ``hclk`` flops, turned so that it
 runs from ``scan_in[K-1]`` to ``scan_out[K-1]``.

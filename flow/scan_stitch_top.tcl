@@ -1,6 +1,6 @@
 # The top's chains are stitched by location after global placement. Chain 2t+k passes tile t's chain k and
-# a share of the top's core flops from one strip or channel of the floorplan, which it takes in ahead of the
-# tile chain. The last chain holds the hclk flops.
+# a share of the top's core flops from one strip or channel of the floorplan, half of which it takes in ahead
+# of the tile chain and half behind it. The last chain holds the hclk flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -486,18 +486,21 @@ proc settle {targets} {
   }
 }
 
-# best way to join a share, whose ends are first and last, into its chain, ahead of the tile chain (from the
-# scan input port to the tile). Returns the weighed hops, the side and the two points that the share joins.
-# A share is never joined behind the tile chain, which would drive the tile's scan input from the port. The
-# tile's flops are clocked about 90 ps ahead of the top registers' mean, from which the port's budget
-# counts, and its scan inputs carry hold buffers, so on the top of run C7 scan_in[21] into tile 10 missed
-# flat setup by 20.6 ps at SS, while the tiles' scan outputs to their ports met setup with 37 ps or more.
+# best way to join a share, whose ends are first and last, around its tile chain: the first half from the scan
+# input port to the tile, the second half from the tile to the scan output port. Returns the weighed hops,
+# the side and the two points that the share joins, with the middle of the share taken halfway between its
+# ends.
+# Every scan port thus meets a top flop. A port straight into a tile meets the tile's hold buffers on its scan
+# input (scan_in[21] into tile 10 missed flat setup by 20.6 ps at SS on the top of run C7), and a tile's scan
+# output straight to its port adds the tile's 428 ps from clock pin to scan output to the wire (scan_out[16]
+# from tile 8 read -97.2 ps at SS after the first repair round of run C8).
 proc joined {ends first last} {
   lassign $ends port_in tile_in tile_out port_out
+  set middle [list [expr {([lindex $first 0] + [lindex $last 0]) / 2}] [expr {([lindex $first 1] + [lindex $last 1]) / 2}]]
   set options {}
   foreach {from to} [list $first $last $last $first] {
-    lappend options [list [weighed [list [distance $port_in $from] [distance $to $tile_in] [distance $tile_out $port_out]]] \
-      ahead $port_in $tile_in]
+    lappend options [list [weighed [list [distance $port_in $from] [distance $middle $tile_in] [distance $tile_out $middle] \
+      [distance $to $port_out]]] around $port_in $port_out]
   }
   return [lindex [lsort -real -index 0 $options] 0]
 }
@@ -631,9 +634,8 @@ dict for {chain place} $place_of {
 }
 settle $targets
 
-# shares cut along each region's order, each joined on the side and in the direction of shorter hops
+# shares cut along each region's order, each joined around its tile chain in the direction of shorter hops
 set chains {}
-set sides {}
 dict for {name count} $counts {
   if {$count == 0} {
     continue
@@ -649,34 +651,36 @@ dict for {name count} $counts {
   set listed {}
   foreach chain $served piece [cut $ordered [lmap chain $served {dict get $shares $chain}]] {
     lassign [joined [dict get $ends $chain] [lrange [lindex $piece 0] 0 1] [lrange [lindex $piece end] 0 1]] hops side from to
-    dict set chains $chain [flops_of [reinsert [oriented $piece $from $to] $from $to $strays]]
-    dict set sides $chain $side
+    dict set chains $chain [reinsert [oriented $piece $from $to] $from $to $strays]
     lappend listed "$chain $side"
   }
   puts "scan_stitch_top: $name, [weight $ordered] flops, chains [join [lsort -integer -index 0 $listed] {, }]"
 }
 
 # stitching
+# A share is cut between items, so that a synchronizer's two stages stay together.
 set chain_lengths {}
 for {set chain 0} {$chain < $tile_chains} {incr chain} {
-  set flops [dict get $chains $chain]
+  set items [dict get $chains $chain]
+  set half [expr {[weight $items] / 2}]
+  set count 0
+  set cut 0
+  while {$count < $half} {
+    incr count [lindex $items $cut 2]
+    incr cut
+  }
   set tile [lindex $tiles [expr {$chain / 2}]]
   set tile_input [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set start [chain_start_net "scan_in\[$chain\]"]
   if {[$tile_input getNet] ne "NULL"} {
     $tile_input disconnect
   }
-  if {[dict get $sides $chain] eq "ahead"} {
-    $tile_input connect [stitch $start $flops]
-  } else {
-    $tile_input connect $start
-    set tile_output [[$tile findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
-    if {$tile_output eq "NULL"} {
-      error "scan_stitch_top: [$tile getName] scan_out\[[expr {$chain % 2}]\] is unconnected"
-    }
-    chain_end_port [stitch $tile_output $flops] "scan_out\[$chain\]"
+  $tile_input connect [stitch [chain_start_net "scan_in\[$chain\]"] [flops_of [lrange $items 0 $cut-1]]]
+  set tile_output [[$tile findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+  if {$tile_output eq "NULL"} {
+    error "scan_stitch_top: [$tile getName] scan_out\[[expr {$chain % 2}]\] is unconnected"
   }
-  lappend chain_lengths [llength $flops]
+  chain_end_port [stitch $tile_output [flops_of [lrange $items $cut end]]] "scan_out\[$chain\]"
+  lappend chain_lengths [weight $items]
 }
 
 # hclk chain, one serpentine over its flops from its scan input port to its scan output port
