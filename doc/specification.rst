@@ -1264,7 +1264,14 @@ access point beside a new buffer, on a net that had kept its wires), and the
 router's run then begins again from the start. The first round therefore
 routes every signal net again from its guides. The second round's patch of 9
 cells kept the wires of 71,794 nets and routed clean in 53 minutes; a DRT-1231
-stop there takes the wires of the named nets too and runs the router again. Both routes of run E2 ran
+stop there takes the wires of the named nets too and starts the router again,
+in a session of its own on the database that the stopped run wrote, at most
+three runs in all (``flow/eco_route.tcl``). On the top of run C9 the second
+round's first run stopped so at 40% of its first pass, and the run after it,
+then in the same session, began with about twice the markers at each point
+of that pass and kept 284 markers through 64 passes; the third round's
+router, in a session of its own on that database, ended with none after
+three passes. Both routes of run E2 ran
 with two malloc arenas (``MALLOC_ARENA_MAX=2``), which may have slowed the
 router (run T9's first route of the same top took 72 minutes without it), so
 their times are not taken as the flow's.

@@ -161,28 +161,44 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 # router's patches, which the repair's database keeps where nets keep their wires. The first round counts
 # the macro clock trees again and repairs, and every signal net is routed again; the second round, on the
 # first one's extraction, splits long wires on the remaining critical paths with a smaller patch, whose
-# unchanged nets keep their wires.
+# unchanged nets keep their wires. Each round ends with flow/eco_route.tcl, whose router runs in a session of
+# its own; a DRT-1231 stop (status 3) starts it again on the database that the stopped run wrote. The first
+# round has a target of its own, so that a build stopped in the second round resumes there.
+# $(call eco_route,patch database,stage folder,keep wires)
+define eco_route
+	db=$(1); run=1; while :; do status=0; \
+	  STAGE_DIR=$(2) INPUT_DB=$$db ECO_KEEP_WIRES=$(3) ECO_ROUTE_RUN=$$run CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	    $(OPENROAD) flow/eco_route.tcl -log $(2)/eco_route$$run.log || status=$$?; \
+	  test $$status -eq 3 -a $$run -lt 3 || break; db=$(2)/$(DESIGN)_retry.odb; run=$$((run + 1)); \
+	done; test $$status -eq 0
+endef
+
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
   ECO_SPLIT_LENGTH ECO_FINAL_HOLD_MARGIN ECO_PORT_REGISTERS ECO_PORT_SKEW
-$(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/final.tcl flow/load.tcl \
-  flow/macro_clock.tcl flow/port_registers.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
+$(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/eco_route.tcl flow/final.tcl \
+  flow/load.tcl flow/macro_clock.tcl flow/port_registers.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 ECO_ENV = SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
   ECO_MACRO_CLOCKS=$(ECO_MACRO_CLOCKS) CORNERS="slow fast" CLOCK_TREE_BUILT=1
-$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
-	mkdir -p $(@D)/extract $(@D)/round1 $(@D)/extract1
-	STAGE_DIR=$(@D)/extract INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
-	  $(OPENROAD) flow/final.tcl -log $(@D)/extract/final.log
-	STAGE_DIR=$(@D)/round1 INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(@D)/extract/$(DESIGN).spef \
+$(BUILD)/8_eco/round1/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
+	mkdir -p $(BUILD)/8_eco/extract $(@D)
+	STAGE_DIR=$(BUILD)/8_eco/extract INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) flow/final.tcl -log $(BUILD)/8_eco/extract/final.log
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(BUILD)/8_eco/extract/$(DESIGN).spef \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_KEEP_WIRES=0 ECO_SPLIT_LENGTH= $(ECO_ENV) \
 	  ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
-	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/round1/eco.log
-	STAGE_DIR=$(@D)/extract1 INPUT_DB=$(@D)/round1/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
+	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),0)
+
+$(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/round1/$(DESIGN).odb
+	mkdir -p $(@D)/extract1
+	STAGE_DIR=$(@D)/extract1 INPUT_DB=$< CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract1/final.log
-	STAGE_DIR=$(@D) INPUT_DB=$(@D)/round1/$(DESIGN).odb INPUT_SPEF=$(@D)/extract1/$(DESIGN).spef \
+	STAGE_DIR=$(@D) INPUT_DB=$< INPUT_SPEF=$(@D)/extract1/$(DESIGN).spef \
 	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
+	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),1)
 
 # The third round, on the second one's extraction, repairs again with the tiles' clock pins held to a
 # larger setup uncertainty (flow/eco_tile_margin.sdc), so that paths into a tile keep the slack that flat
@@ -190,7 +206,7 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
 # and only the changed nets are routed again.
 ECO3_SETTINGS := $(ECO_SETTINGS) ECO_TILE_SETUP_MARGIN ECO3_SPLIT_LENGTH
 $(BUILD)/8_eco3/inputs.sha: $(BUILD)/8_eco/$(DESIGN).odb $(SDC_FILE) flow/eco_tile_margin.sdc $(ECO_SCRIPT) \
-  flow/final.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
+  flow/eco_route.tcl flow/final.tcl flow/load.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
 	$(call stamp,$(ECO3_SETTINGS))
 
 $(BUILD)/8_eco3/$(DESIGN).odb: $(BUILD)/8_eco3/inputs.sha
@@ -201,6 +217,7 @@ $(BUILD)/8_eco3/$(DESIGN).odb: $(BUILD)/8_eco3/inputs.sha
 	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO3_SPLIT_LENGTH) $(ECO_ENV) \
 	  ECO_MACRO_CLOCKS=0 SDC_FILE=flow/eco_tile_margin.sdc ECO_BASE_SDC=$(SDC_FILE) \
 	  ECO_TILE_SETUP_MARGIN=$(ECO_TILE_SETUP_MARGIN) $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
+	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),1)
 
 # extraction, netlist and DEF
 $(BUILD)/9_final/inputs.sha: $(ROUTED_DB) $(SDC_FILE) flow/final.tcl flow/load.tcl FORCE
