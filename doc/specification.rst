@@ -1214,8 +1214,13 @@ of the mean, against 250 moved at a 15 ps limit.
 
 The second round repeats them, without step 2, on the first round's extraction with a hold
 margin of 10 ps, and after the setup sizing splits every wire longer than
-40 um between a driver and a load on a path within the setup margin by a
-BUFx12f at its middle, then sizes again. Its patch is small, so the unchanged
+151 um between a driver and a load on a path within the setup margin by a
+BUFx12f at its middle, then sizes again. Below 151 um the resizer finds that
+a buffer adds delay (RSZ-0065). Until run C9 the second round split from
+40 um: on the top of C9 it split eight wires of 51.4 to 140.4 um on the path
+from tile 8 to ``scan_out[16]``; its session read the path at +20.1 ps after
+the splits and -82.7 ps before them, and the extraction of its route read
+-189.4 ps, through 18 buffers of about 19 ps each. Its patch is small, so the unchanged
 nets keep their wires, and only the changed nets are routed.
 
 The third round repeats the second on the second round's extraction, without
@@ -1251,9 +1256,11 @@ and electrical checks then passed, with setup +10.9 ps at SS and hold
 +12.2 ps (run F12).
 
 Nets that the repair adds carry no wire in its session, since a placement
-estimate read ahead of the SPEF stops the resizer (EST-0104). A split
-therefore reads worse there than it is, because the cut net keeps its
-extracted network to the far load.
+estimate read ahead of the SPEF stops the resizer (EST-0104). A split was
+expected to read worse there than it is, because the cut net keeps its
+extracted network to the far load; on the top of run C9 it read 209.5 ps
+better in the session than on the extraction of its route (above), so a
+split's gain in the session is not taken as measured.
 
 Routing only the changed nets, with every other net keeping its wires, was
 tried first on the same patch of 732 cells, most of them hold buffers spread

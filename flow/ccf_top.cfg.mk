@@ -68,7 +68,12 @@ export ECO_HOLD_MARGIN := 20
 export ECO_FINAL_HOLD_MARGIN := 10
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
-export ECO_SPLIT_LENGTH := 40
+# The second round splits a wire only above 151 um too, the length below which the resizer finds that a
+# buffer adds delay (RSZ-0065). On the top of run C9 it split eight wires of 51.4 to 140.4 um on the path
+# from tile 8 to scan_out[16] at 40 um: its session, where the new nets carry no wire, read the path at
+# +20.1 ps after them and -82.7 ps before, and the extraction of its route -189.4 ps, with 18 buffers
+# of about 19 ps each between the tile and the port.
+export ECO_SPLIT_LENGTH := 151
 # The first round moves registers at ports that stand more than ECO_PORT_SKEW ps from the registers' mean at
 # the slow or the fast corner (flow/port_registers.tcl). On the routed top of run C7 that moved 13 of 585,
 # where 15 ps would have moved 250, and it left the rest within 39.2 ps of the mean, of 47.05 ps allowed.
