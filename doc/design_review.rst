@@ -9,8 +9,8 @@ top, and cases V1 to V9 from a review of the changed layer plan, power grid
 and clock structure against the requirements, read on the routed top of run
 T8. Cases E1 to E7 came from a review of the post-route repair stage and its
 macro clock recount, read on run E2, case E8 from the own flat timing
-of the clean build C2, and case E9 from the top's sign-off of the clean
-build C7. Each row gives the
+of the clean build C2, case E9 from the top's sign-off of the clean
+build C7, and cases E10 to E12 from the clean build C9. Each row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -521,5 +521,39 @@ Findings
        a late one onto an earlier buffer of its branch, an early one behind
        delay stages (specification, section Post-route repair).
      - Run C8's first round moved six registers, that one among them, and
-       named three that it left; the top's sign-off of a build with the
-       step has not been read.
+       named three that it left. The top's sign-off of run C9, a clean
+       build with the step, passes its clocks group.
+   * - E10
+     - A tile's scan output that drives its port directly carries the
+       tile's 428 ps from clock pin to scan output into the port budget.
+       On the top of run C9, whose shares all joined ahead of the tile
+       chains, sign-off's output setup failed on ``scan_out[16]`` from
+       tile 8, -191.6 ps at SS and -55.4 ps at TT.
+     - major
+     - Every share joins around its tile chain, half ahead and half
+       behind, so that each scan port meets a top flop (specification,
+       section on scan chains).
+     - Run A1, at the clock tree and global route only: every scan output
+       +9.9 ps or more at SS on placement estimates, scan shift of the 25
+       chains passes. Sign-off of a build with the change has not been run.
+   * - E11
+     - The second repair round split wires from 40 um, where a buffer adds
+       more delay than the split saves, and its session reads the split
+       nets without wire. On the top of run C9 it read the
+       ``scan_out[16]`` path at +20.1 ps after eight splits, and the
+       extraction of its route at -188.7 ps (-82.7 ps before).
+     - moderate
+     - The second round splits only above 151 um, as the third does
+       (``ECO_SPLIT_LENGTH``).
+     - Not run.
+   * - E12
+     - After a DRT-1231 stop the repair ran the router again in the same
+       session. On the top of run C9 that run kept 284 markers through 64
+       passes; the third round's router, in a session of its own on the
+       same database, ended with none.
+     - major
+     - Each detailed route of the repair runs in a session of its own
+       (``flow/eco_route.tcl``), and a DRT-1231 stop starts a new session
+       on the database that the stopped run wrote, at most three runs.
+     - Run D1 on C9's second-round patch; the make loop was tried with a
+       stand-in router that stops twice, always, or fails.

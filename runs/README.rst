@@ -565,14 +565,24 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Registers at ports and chains that join ahead <c8_port_registers.rst>`_
    * - C9
      - both
-     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 0383fbf with an empty build folder; stopped in the top's second repair round with the working period
-     - tile +32.6; top -79.0 in the first round's session (``scan_out[16]``)
-     - 0
-     - tile +6.5 at FF; top +20.0 at FF in the first round's session
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 0383fbf with an empty build folder, over two working periods: the second resumed the build folder at the second repair round, run alone, then the rest of the recipe (tile sign-off, top views, top sign-off beside the top's own checks)
+     - tile +32.6; top -191.6 at SS, -55.4 at TT (``scan_out[16]`` from tile 8, the only miss of 111 endpoints); flat -181.8 (own check, same path)
+     - -191.6 (one endpoint)
+     - tile +6.5 at FF; top +13.1 at FF; flat +6.5 at FF
      -
-     - tile DRC passes; top 0 router markers in the route and the first round
-     - tile 11,728
+     - tile passes; top DRC (456 windows), LVS and routing pass, 0 router markers after the third round (284 after the second); ``SIGNOFF FAIL ccf_top``: slack, record; mutants open
+     - tile 11,728; top die 224,410
      - `Clean build for release, fourth attempt <c9_release_build.rst>`_
+   * - A1
+     - ``ccf_top``
+     - C9's synthesis, floorplan and grid with the stitching of commit cda9451 (shares around the tile chains): global placement to the clock tree, then global route
+     - scan outputs +9.9 or more at the clock tree on placement estimates (``scan_out[16]`` +35.1; C9 -87.3)
+     -
+     - +51.4 at SS from a scan input
+     - 10 edges on M6 (C9: 5)
+     - not routed
+     -
+     - `Scan shares joined around the tile chains <a1_around_stitching.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

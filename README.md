@@ -28,22 +28,28 @@ The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
 
 Run C9, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
-empty build folder at commit 0383fbf, signed the tile off again
-(`SIGNOFF PASS`, 26 passed, and the lock compared in a run of its own) and
-built the top through its route and first repair round with no router
-marker; the working period ended in the second round, before the top's
-views and sign-off (runs record, Clean build for release, fourth attempt).
-It is the first clean build with every scan share joined ahead of its tile
-chain and with the first repair round's step for registers at ports, which
-moved six of the nine port registers more than 30 ps from the mean and
-left three. Run C8, the same steps on a partly copied build, was lost with
-its machine in the third round after the second round had brought the
-session's setup to +20.4 ps (runs record, Registers at ports and chains
-that join ahead). Run C7, the clean build before them, failed the top's
-port-register skew (55.2 ps at TT against 47.05) and the own flat setup
-check at SS by 20.6 ps on the test port path into tile 10 (runs record,
-Clean build for release, third attempt); what the two fixes give at
-sign-off has not yet been read.
+empty build folder at commit 0383fbf, ran over two working periods; the
+second resumed the same build folder in the top's second repair round (runs
+record, Clean build for release, fourth attempt). The tile signed off
+again (`SIGNOFF PASS`). The top gave `SIGNOFF FAIL ccf_top (not signed off):
+27 passed; failed: slack, record; open: mutants`: every group passes, the
+clocks group with the port registers that C7 failed among them, DRC, LVS,
+routing and IR (0.86% VDD, 0.96% VSS) too, except output setup on one test
+port path, from tile 8's scan output to `scan_out[16]`, -191.6 ps at SS and
+-55.4 ps at TT; the record group fails on the same figure, and the own flat
+setup check at SS reads -181.8 ps there. The path has a tile output driving
+its port across the die, which the second repair round's short splits made
+worse (-82.7 ps before them, -188.7 ps on the extraction after them).
+
+Three commits after C9 answer what it showed, and a clean build of them has
+not yet been run: scan shares joined around their tile chains, so that every
+scan port meets a top flop (cda9451; run A1 on C9's floorplan gave every
+scan output +9.9 ps or more at the clock tree, `scan_out[16]` +35.1 ps, and
+the scan shift of 25 chains passed); each detailed route of the repair in a
+session of its own, with DRT-1231 retried in a new session (cf81d46; in
+C9 the retry in the same session kept 284 markers, and the third round's own
+session cleared them); and the second round splitting only wires above
+151 um (2326cdc).
 
 The tile is implemented at the specification's 58% utilization (108.05 x
 108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
