@@ -585,7 +585,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Scan shares joined around the tile chains <a1_around_stitching.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
-top of run C5. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
 routed tile of run T5.

@@ -17,7 +17,7 @@ section RTL freeze).
 
 ![Top level after routing](runs/ccf_top_layout.png)
 
-The picture shows the top of run C5, after the three rounds of the
+The picture shows the top of run C9, after the three rounds of the
 post-route repair, at the 58% outline (drawn by `make pictures`): twelve tiles in three rows of four in index order, the
 calibration SRAMs in the west strip, the grid SRAMs in the east strip and the
 empty keep-out in the northeast corner.
