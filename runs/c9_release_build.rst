@@ -171,9 +171,15 @@ and four more). The repair's timing therefore lacks part of the
 parasitics of those clock nets. Sign-off extracts on its own and does not
 read this file.
 
-Not run or not read in C9 in the chain above: the own checks that read no
-top layout (xcheck, overfill, the tile's scan shift and views, the mutants'
-proofs); they were started afterwards in the same clone (see the runs
-table). The figures of the first part's round 2 row read
+The own checks that read no top layout ran afterwards in the same clone
+(``make -k THREADS=2 TOP_THREADS=2 check-xcheck check-overfill
+check-scan-tile check-views-tile check-mutants``, 06:20 to 07:11, beside
+other runs), and all passed: ``XCHECK PASS``; ``OVERFILL PASS`` (the forced
+third push trips the collector's assertion, the control run passes); the
+tile's scan shift ``2 passed, 0 failed``; ``check views: ccf_tile PASS``
+(margins beyond the views at SS 20.1 ps); ``MUTANT PROOFS PASS``. Of the
+own checks, only flat setup at SS in func mode fails on C9.
+
+The figures of the first part's round 2 row read
 ``routing at 02:10`` before; that run was stopped and is replaced by the one
 above.
