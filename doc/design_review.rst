@@ -555,5 +555,5 @@ Findings
      - Each detailed route of the repair runs in a session of its own
        (``flow/eco_route.tcl``), and a DRT-1231 stop starts a new session
        on the database that the stopped run wrote, at most three runs.
-     - Run D1 on C9's second-round patch; the make loop was tried with a
+     - Run D1 on C9's second-round patch (0 router markers after the new session); the make loop was tried with a
        stand-in router that stops twice, always, or fails.

@@ -584,6 +584,27 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - `Scan shares joined around the tile chains <a1_around_stitching.rst>`_
 
+   * - D1
+     - ``ccf_top``
+     - ``flow/eco_route.tcl`` and the recipe's loop of commit cf81d46 on C9's second-round patch, which stops with DRT-1231
+     -
+     -
+     -
+     -
+     - run 1 stops with DRT-1231 (status 3); run 2, in a new session, ends with 0 router markers after four passes
+     -
+     - `Router started again in a session of its own <d1_route_retry.rst>`_
+   * - C10
+     - both
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 09059c4 with an empty build folder, started at 07:05; stopped in the tile's build with the working period
+     -
+     -
+     -
+     -
+     -
+     -
+     - not yet recorded
+
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
