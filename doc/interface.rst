@@ -342,6 +342,8 @@ their plusargs, as in the specification (section Test plan). Edges of
        falls on ``hclk`` edges 1 to 4 after ``rst_n`` rises, ends with ERROR
        and has no effect. From edge 7 on, accesses are served. At edges 5
        and 6 either outcome occurs, depending on the phase of the clocks.
+       If ``hclk`` stops during the core reset, its edges count from the
+       restart, and an access on edges 1 to 6 is served or ends with ERROR.
      - ``test=reset_start`` (edges 1 to 9), ``test=core_reset`` and
        ``test=reset_min`` (edge 1 or 2)
    * - core reset while an access is pending and before the slave has seen

@@ -112,7 +112,7 @@ Calibration
 
 The calibration tables are eight single-port memories of 64 words, one for
 each pair of channel (S or C) and lane (0 to 3). Bank number
-``4 x channel + lane`` holds, at address b, the word for the tower that lane
+``4 x channel + lane`` (S is channel 0, C channel 1) holds, at address b, the word for the tower that lane
 carries in beat b. The word is ``{gain[15:0], pedestal[11:0]}``, with the gain
 in Q2.14 (16384 is 1.0).
 
@@ -309,7 +309,10 @@ the end of the external frame.
 - An early ``s_axis_tlast`` (at an index below 4 x ``N_TILES`` - 1) ends the
   external frame. The unit counts one framing error, holds
   ``s_axis_tready`` low and inserts beats with every sample 0 up to index
-  4 x ``N_TILES`` - 1. The frame is processed as if those towers were zero.
+  4 x ``N_TILES`` - 1, one in each cycle without stall. After an early
+  ``s_axis_tlast`` at index k, ``s_axis_tready`` is therefore 0 for
+  4 x ``N_TILES`` - 1 - k cycles, longer by the cycles of stall, and then
+  follows ``RUN``. The frame is processed as if those towers were zero.
 - A missing ``s_axis_tlast`` at index 4 x ``N_TILES`` - 1 ends the frame at
   that beat and counts one framing error. The unit then accepts and discards
   beats up to and including the next beat with ``s_axis_tlast`` = 1. The beat
@@ -329,7 +332,8 @@ beat and then holds ``s_axis_tready`` low until ``RUN`` is set. When the
 input is inserting zero beats or discarding beats, it finishes that first.
 
 The core is idle when ``RUN`` is 0, the input unit stands at a frame
-boundary and no frame is in flight. A frame is in flight from the acceptance
+boundary and no frame is in flight. While it discards beats, the input unit
+is not at a frame boundary. A frame is in flight from the acceptance
 of its beat 0 into I0 until its last word is written into the output FIFO.
 The output FIFO may still hold words while the core is idle.
 
@@ -438,6 +442,9 @@ core starts a command at most 3 ``clk`` cycles after its request
 synchronizer shows it, finishes it within 5 more and lowers the acknowledge
 3 cycles after seeing the request low, about 13 ns in all, and the bus side
 needs 2 ``hclk`` cycles to see the acknowledge fall.
+
+These lengths and the ``hclk`` edge counts of the interface description hold
+with both clocks at their functional periods.
 
 Scan
 ----
@@ -567,7 +574,8 @@ After global placement of run T4 the core flops fall into four regions.
 Latency
 -------
 
-From the acceptance of a frame's last beat to the transfer of its last word,
+From the acceptance of a frame's last beat (for a frame ended by an early
+``s_axis_tlast``, from that beat) to the transfer of its last word,
 without backpressure, the planned latency is about 50 cycles: 9 to the tile
 bank, 6 in the tile, up to 20 for the last tile row's records, 2 of
 collection, 8 of correction and 2 of output. The limit is 96 cycles.
