@@ -143,29 +143,23 @@ next frame.
 Tile capture
 ~~~~~~~~~~~~
 
-Tile (R, C) holds its own 4 x 4 towers with a halo of one tower in the S
-map and of two towers in the C map. The S window covers tower rows 4R-1 to
-4R+4 and columns 4C-1 to 4C+4 (6 x 6), and the C window rows 4R-2 to 4R+5
-and columns 4C-2 to 4C+5 (8 x 8). The second ring of C values lets the tile
-find the C seeds and C sums of the ring of 20 towers around its own, which
-pairing needs at the tile's borders. The tile holds two banks of 36 S values
-and 64 C values of 16 bits, selected by ``bcast_frame``. From a beat of
-tower row r it captures the values of its windows that the beat carries:
+Tile (R, C) holds tower rows 4R-1 to 4R+4 and columns 4C-1 to 4C+4, a 6 x 6
+window of its own 4 x 4 towers and a one-tower halo. It holds two banks of
+36 towers x 2 channels x 16 bits, selected by ``bcast_frame``. From a beat of
+tower row r in 4R-1 to 4R+4 it captures:
 
 - all four lanes when b mod 4 = C,
-- C of lanes 2 and 3 and S of lane 3 when b mod 4 = C-1 (columns 4C-2 and
-  4C-1),
-- C of lanes 0 and 1 and S of lane 0 when b mod 4 = C+1 (columns 4C+4 and
-  4C+5).
+- lane 3 when b mod 4 = C-1 (halo column 4C-1),
+- lane 0 when b mod 4 = C+1 (halo column 4C+4).
 
-Towers outside the frame (rows -2 and -1, rows ``N_TILES`` and
-``N_TILES`` + 1, columns -2, -1, 16 and 17) read as zero. The tile latches
-``thr_s`` and ``thr_c`` into the bank's threshold pair when it receives
-beat 0, whether or not that beat carries a tower of its windows.
+Halo towers outside the frame (row -1, row ``N_TILES``, column -1 and
+column 16) read as zero. The tile latches ``thr_s`` and ``thr_c`` into the
+bank's threshold pair when it receives beat 0, whether or not that beat
+carries a tower of its window.
 
-The tile starts processing a bank when it receives beat 16R+23, the last
-beat of tower row 4R+5, or beat 4 x ``N_TILES`` - 1 for the last tile row.
-With 12 tiles, tile rows therefore complete at beats 23, 39 and 47.
+The tile starts processing a bank when it receives the last beat that the
+bank needs: beat 16R+19, or beat 4 x ``N_TILES`` - 1 for the last tile row.
+With 12 tiles, tile rows therefore complete at beats 19, 35 and 47.
 
 Seeds
 ~~~~~
@@ -174,10 +168,9 @@ A tower is a seed of a map (S or C) when its value is strictly greater than
 that map's threshold, strictly greater than each of its eight neighbours that
 come earlier in scan order, and greater than or equal to each neighbour that
 comes later. Neighbour (r+dr, c+dc) is earlier when dr < 0, or dr = 0 and
-dc < 0. Towers outside the frame count as zero.
+dc < 0. Halo towers outside the frame count as zero.
 
-S seeds are found for the 16 own towers, and C seeds for the 36 towers of
-the own towers and their one-tower ring. The test between two neighbours
+Seeds are found for the 16 own towers only. The test between two neighbours
 is the complement of the same test seen from the other tower, so one
 comparator serves each neighbour pair and two neighbours are never both
 seeds. The four towers of a 2 x 2 quadrant are all neighbours of each other,
@@ -188,8 +181,7 @@ reaches this bound. Nothing is ever selected or dropped.
 Sums
 ~~~~
 
-Each own tower has a 3 x 3 sum in the S map, and each tower of the own
-towers and their ring has one in the C map: its value plus its eight
+Each own tower has a 3 x 3 sum in each map: its value plus its eight
 neighbours' values, with towers outside the frame as zero. A sum is 20 bits
 and never overflows (9 x 65,535 < 2^20). The largest sum from calibrated data
 is 9 x 65,531 = 589,779.
@@ -201,8 +193,25 @@ Each S seed at tower (r, c) is paired with the C seed of the largest C sum
 among the towers (r+dr, c+dc), with dr and dc in -1 to 1, the tower itself
 included, in whichever tile they lie. Ties go to the tower that comes first
 in scan order. When the window holds no C seed, the cluster takes the C sum
-centred on the S seed. Only the C sum leaves the tile, so the choice
-between C seeds of equal sums does not show at the ports.
+centred on the S seed. Only the C sum leaves the tile, so the choice between
+C seeds of equal sums does not show at the ports.
+
+A tile finds C seeds and C sums for its own towers only, because its
+one-tower halo does not hold a halo tower's neighbours. Each tile therefore
+passes the C seed flags and C sums of its 12 border towers to its eight
+neighbours, and receives those of the 20 towers around it: a row of six
+above and below and a column of four at each side. The values leave from the
+tile's second-stage registers and enter a register of the receiving tile, so
+every path between tiles runs from register to register. A neighbour outside
+the array gives zero sums and no seed.
+
+The values of tile row R+1 are ready two cycles after that row starts, so
+tile row R loads its ring then and pairs in the next cycle. The last tile
+row loads its ring two cycles after its own start. Every tile sees every
+beat, so each one counts the start of the row below from the broadcast beat
+number. A tile reads the registers of its neighbours at most 32 beats after
+they were loaded, and they are loaded again only with the next frame,
+4 x ``N_TILES`` beats after the last load.
 
 Records
 ~~~~~~~
@@ -581,8 +590,8 @@ Latency
 
 From the acceptance of a frame's last beat (for a frame ended by an early
 ``s_axis_tlast``, from that beat) to the transfer of its last word,
-without backpressure, the planned latency is about 51 cycles: 9 to the tile
-bank, 6 in the tile, up to 24 for the last tile row's records, 2 of
+without backpressure, the planned latency is about 64 cycles: 9 to the tile
+bank, 7 in the tile, up to 36 for the last tile row's records, 2 of
 collection, 8 of correction and 2 of output. The limit is 96 cycles.
 
 Floorplan
