@@ -6,6 +6,8 @@ import odb
 from openroad import Design, Tech
 
 design_name, database = sys.argv[1], sys.argv[2]
+# A floorplan holds no standard cell but the well taps, and neither supply straps nor scan chains.
+placed = sys.argv[3:] != ["floorplan"]
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -74,6 +76,12 @@ def overlap(first, second):
             and first.yMin() < second.yMax() and second.yMin() < first.yMax())
 
 
+def matches(box, target):
+    corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    wanted = (target.xMin(), target.yMin(), target.xMax(), target.yMax())
+    return all(abs(have - want) <= 2 for have, want in zip(corners, wanted))
+
+
 def contains(outer, inner):
     return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
             and outer.xMax() >= inner.xMax() and outer.yMax() >= inner.yMax())
@@ -137,18 +145,25 @@ width, height = um(die.dx()), um(die.dy())
 print(f"die {width:.3f} x {height:.3f} um, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
 if design_name == "ccf_tile":
     target = 100.0 * float(os.environ["FLOOR_UTILIZATION"])
-    # Placement stands before scan, the clock tree and timing repair, which add about a fifth of the area.
-    placed = utilization()
-    check(target - 15.0 <= placed <= target + 2.0,
-          f"utilization {placed:.1f}% within 15 points below to 2 points above the target {target:.0f}%")
+    check(abs(target - 58.0) < 0.05, f"utilization setting {target:.1f}%, the target after routing 58%")
+
+    # The core is sized for the synthesized cells grown by FLOOR_GROWTH, so placement starts near
+    # FLOOR_UTILIZATION / FLOOR_GROWTH. Scan twins, port buffers and well taps add up to 3 points before
+    # the clock tree and repair, and resizing can take back up to 1.
+    derived = target / float(os.environ["FLOOR_GROWTH"])
+    used = utilization()
+    check(derived - 1.0 <= used <= derived + 3.0,
+          f"placed utilization {used:.1f}%, {used - derived:+.1f} points from {derived:.1f}% "
+          f"(setting over growth), allowed -1 to +3")
 else:
     aspect = width / height
     check(abs(aspect - 1.6) <= 0.01, f"aspect {aspect:.3f} is 1.6:1")
 
 # routing layers
-route_top = os.environ["ROUTE_LAYERS"].split("-")[1]
 limit = "M6" if design_name == "ccf_tile" else "M7"
-check(layer_number(route_top) <= layer_number(limit), f"signal routing up to {route_top}, limit {limit}")
+for setting in ("ROUTE_LAYERS", "CLOCK_LAYERS"):
+    route_top = os.environ[setting].split("-")[1]
+    check(layer_number(route_top) <= layer_number(limit), f"{setting} up to {route_top}, limit {limit}")
 supply_layers = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
@@ -157,8 +172,11 @@ for net in block.getNets():
                 if not wire.isVia():
                     supply_layers.add(wire.getTechLayer().getName())
 supply_top = "M6" if design_name == "ccf_tile" else "M9"
-check(supply_layers and max(layer_number(name) for name in supply_layers) == layer_number(supply_top),
-      f"supply straps up to {supply_top} ({' '.join(sorted(supply_layers))})")
+if placed:
+    check(supply_layers and max(layer_number(name) for name in supply_layers) == layer_number(supply_top),
+          f"supply straps up to {supply_top} ({' '.join(sorted(supply_layers))})")
+else:
+    print(f"note  supply straps up to {supply_top} not checked, since the floorplan has no power grid")
 if design_name == "ccf_tile":
     supply_pins = {box.getTechLayer().getName()
                    for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
@@ -177,9 +195,11 @@ else:
     horizontal = {os.environ["FLOOR_PIN_LAYER_H"]}
     pins_on(r"s_axis_.*", "west", horizontal)
     pins_on(r"m_axis_.*", "east", horizontal)
-    keepout_bottom = round(die.yMax() - float(os.environ["FLOOR_KEEPOUT_HEIGHT"]) * die.dy())
+    # northeast keep-out, 15% of the width by 25% of the height
+    keepout = odb.Rect(round(die.xMax() - 0.15 * die.dx()), round(die.yMax() - 0.25 * die.dy()),
+                       die.xMax(), die.yMax())
     high = [bterm.getName() for bterm in signal_pins() if bterm.getName().startswith("m_axis_")
-            and any(box.yMax() > keepout_bottom for _, _, box in pin_edges(bterm))]
+            and any(box.yMax() > keepout.yMin() for _, _, box in pin_edges(bterm))]
     check(not high, "m_axis pins below the keep-out" + (f", above: {high[:4]}" if high else ""))
     pins_on(r"h.*", "south", vertical)
     pins_on(r"clk|rst_n", "south", vertical)
@@ -190,19 +210,18 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if design_name == "ccf_tile":
     check(not macros, f"no macros in the tile ({len(macros)} found)")
 else:
-    keepout = odb.Rect(round(die.xMax() - float(os.environ["FLOOR_KEEPOUT_WIDTH"]) * die.dx()), keepout_bottom,
-                       die.xMax(), die.yMax())
-    inside = [inst.getName() for inst in block.getInsts() if overlap(inst.getBBox(), keepout)]
-    check(not inside, f"keep-out {um(keepout.dx()):.1f} x {um(keepout.dy()):.1f} um holds no cell"
-          + (f", holds {inside[:4]}" if inside else ""))
-    placement_blocked = any(contains(blockage.getBBox(), keepout) and not blockage.isSoft()
+    cells = [inst for inst in block.getInsts() if inst.isPlaced()]
+    inside = [inst.getName() for inst in cells if overlap(inst.getBBox(), keepout)]
+    check(not inside, f"keep-out {um(keepout.dx()):.1f} x {um(keepout.dy()):.1f} um holds none of {len(cells)} "
+          f"placed instances" + (f", holds {inside[:4]}" if inside else ""))
+    placement_blocked = any(matches(blockage.getBBox(), keepout) and not blockage.isSoft()
                             for blockage in block.getBlockages())
-    check(placement_blocked, "placement blockage covers the keep-out")
+    check(placement_blocked, "placement blockage on the keep-out")
     routed_layers = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                      if obstruction.getBBox().getTechLayer() is not None
-                     and contains(obstruction.getBBox(), keepout)}
+                     and matches(obstruction.getBBox(), keepout)}
     wanted = {f"M{number}" for number in range(1, 8)}
-    check(wanted <= routed_layers, f"routing blockages over the keep-out on M1 to M7 ({' '.join(sorted(routed_layers))})")
+    check(wanted <= routed_layers, f"routing blockages on the keep-out on M1 to M7 ({' '.join(sorted(routed_layers))})")
 
     tiles = [inst for inst in macros if inst.getMaster().getName() == "ccf_tile"]
     check(all(inst.getOrient() == "R0" for inst in tiles), f"{len(tiles)} tiles all R0")
@@ -226,16 +245,18 @@ else:
                                   for inst in large),
           f"{len(large)} grid memories east of the tile array, below the keep-out")
     # The macros' pins are on their own west edge: R0 faces them west, MY east.
-    check(all(inst.getOrient() == os.environ["FLOOR_CAL_ORIENT"] for inst in small),
-          f"calibration memories {os.environ['FLOOR_CAL_ORIENT']}, pins facing the calibration logic")
-    check(all(inst.getOrient() == os.environ["FLOOR_GRID_ORIENT"] for inst in large),
-          f"grid memories {os.environ['FLOOR_GRID_ORIENT']}, pins facing the correction logic")
+    orients = " ".join(sorted({inst.getOrient() for inst in small}))
+    check(small and orients == "R0", f"calibration memories R0 ({orients}), pins facing the calibration logic")
+    orients = " ".join(sorted({inst.getOrient() for inst in large}))
+    check(large and orients == "R0", f"grid memories R0 ({orients}), pins facing the correction logic")
 
 # scan
 chains = scan_chains()
 scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
 expected = int(os.environ["SCAN_CHAINS"])
-if expected == 0:
+if not placed:
+    print(f"note  {expected} scan chains not checked, since the floorplan has no scan flops")
+elif expected == 0:
     check(scan_flops == 0, f"no scan inserted yet: {scan_flops} scan flops, chains not traced")
 else:
     complete = [chain for chain in chains if chain[2] is not None]

@@ -304,3 +304,17 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $<
 
 ci: global check
+
+# The top's floorplan on an abstract of the placed tile, in a folder of its own, so that CI holds the top to
+# its floorplan targets without a routed tile and leaves the top's own stages as they are.
+CI_FLOORPLAN := build/ci/$(DESIGN)_floorplan
+.PHONY: ci-floorplan
+ci-floorplan: build/ccf_tile/4_global/ccf_tile.odb $(BUILD)/1_synth/$(DESIGN).v flow/abstract_placed.tcl
+	mkdir -p $(CI_FLOORPLAN)
+	INPUT_DB=$< OUTPUT=$(CI_FLOORPLAN)/ccf_tile $(OPENROAD) flow/abstract_placed.tcl -log $(CI_FLOORPLAN)/abstract.log
+	python3 flow/abstract_lef.py $(CI_FLOORPLAN)/ccf_tile_bloated.lef $(CI_FLOORPLAN)/ccf_tile_shapes.lef M6 \
+	  $(CI_FLOORPLAN)/ccf_tile.lef
+	STAGE_DIR=$(CI_FLOORPLAN) NETLIST=$(BUILD)/1_synth/$(DESIGN).v \
+	  MACRO_LEFS="$(filter-out $(BLOCK_LEFS),$(MACRO_LEFS)) $(CI_FLOORPLAN)/ccf_tile.lef" \
+	  $(OPENROAD_PYTHON) flow/floorplan_$(DESIGN).py 2>&1 | tee $(CI_FLOORPLAN)/floorplan.log
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(DESIGN) $(CI_FLOORPLAN)/$(DESIGN).odb floorplan

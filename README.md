@@ -111,9 +111,10 @@ Debian packages that are missing and then runs the test command:
 It runs the model's self-test and the check of every committed case against
 the model, the four-state simulation after reset, the queue overfill
 check, `signoff run --only
-lock,design,bench,mutants` at both levels, the tile through global placement
-with its floorplan and scan checks, and `signoff run --early` on the placed
-tile and on the synthesized top.
+lock,design,bench,mutants` and `signoff run --only coverage` at both levels,
+the tile through global placement with its floorplan and scan checks, the
+top's floorplan on an abstract of the placed tile with its floorplan checks,
+and `signoff run --early` on the placed tile and on the synthesized top.
 
 The flow runs one level's stages with `make ccf_tile-STAGE` or
 `make ccf_top-STAGE` (synth, floorplan, pdn, global, place, cts, route,
@@ -140,7 +141,8 @@ routing took 7 to 17% less time than at 8 (run C6).
 | model and cases | `python3 tests/test_model.py` | hand-worked arithmetic and the committed expectations | pass (CI) |
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
 | queue overfill | `python3 tests/overfill.py` | a forced third push into the collector's full two-entry queue trips the RTL assertion that no record is overwritten; the same traffic unforced fills the queue and passes | pass (CI) |
-| floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | utilization, keep-out, pin sides, macro orientation, routing layers, chains | pass (CI) |
+| tile floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | on the tile after global placement: the utilization setting of 58%, placed utilization from 1 point below to 3 points above that setting over its growth (58% / 1.117 = 51.9%), every pin on the south edge, signals and clock up to M6, supply straps and pins on M6, both chains | pass (CI) |
+| top floorplan and settings | `make -f flow/level.mk LEVEL=ccf_top ci-floorplan` | the top's floorplan on an abstract of the placed tile: 1.6:1 outline, the northeast keep-out of 15% by 25% with no cell and with a placement blockage and routing blockages on M1 to M7, input stream pins west, output stream pins east below the keep-out, bus, clock, reset and test pins south, channels of at most 10 um, calibration memories west of the array and grid memories east under the keep-out, both R0, signals and clock up to M7. The top's supply straps and chains are not built at this stage. | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile and the top of run C5 |
 | layout targets | `make check-targets` | outline, keep-out, tile utilization, channels, pin edges, SLVT share, clock-path slew | pass on run C5 (tile utilization 57.45%); the clock-path slew item does not apply, since no SDC sets `set_max_transition -clock_path` |
