@@ -102,7 +102,7 @@ Input stream
 ~~~~~~~~~~~~
 
 A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
-``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 from the third rising
+``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 from the second rising
 edge of ``clk`` after ``rst_n`` falls until the reset ends, while the pipeline
 is stalled, while the input unit inserts zero beats after an
 early ``s_axis_tlast``, and at a frame boundary while ``RUN`` is 0.
@@ -354,15 +354,20 @@ their plusargs, as in the specification (section Test plan). Edges of
        ERROR decided before the reset)
      - ``test=core_reset``
    * - core reset and the streams
-     - Beats accepted at the first three ``clk`` edges after ``rst_n``
-       falls are lost with their frame, and so are the frames in flight and
-       the words in the output FIFO. A word can still move at those three
-       edges. After the reset, frame numbers start again from 0 and the
-       next beat starts a frame (specification, section Framing).
+     - Beats accepted at the first two ``clk`` edges after ``rst_n`` falls
+       are lost with their frame, and so are the frames in flight and the
+       words in the output FIFO. No beat is accepted from the third edge
+       on, while a word can still move at the first three edges. After the
+       reset, frame numbers start again from 0 and the next beat starts a
+       frame (specification, section Framing).
      - ``test=core_reset``, ``test=reset_min``
    * - bus reset while an access is pending
-     - the access is abandoned; the core finishes the command it started
-       (a write takes effect) and nothing is returned
+     - If ``hresetn`` is low at the first ``hclk`` edge after the address
+       phase, the slave drops the access before its command reaches the
+       core, and a write has no effect. If ``hresetn`` falls after that
+       edge, the access is abandoned, the core finishes the command (a write
+       takes effect) and nothing is returned. No address phase is taken
+       while ``hresetn`` is low.
      - ``test=bus_reset``, ``test=reset_min``
    * - bus reset and the streams
      - no effect on the streams, and the core keeps its own state

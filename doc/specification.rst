@@ -410,6 +410,9 @@ Core reset alone
 A core reset returns configuration and counters to their reset values,
 clears every pipeline valid, holds ``s_axis_tready`` and ``m_axis_tvalid``
 low and empties the output FIFO. The memories keep their contents.
+``s_axis_tready`` is the ready register gated by the synchronized reset,
+because the register alone falls one edge after the reset has reached the
+input unit, and a beat taken at that edge would be lost.
 Every AHB access that needs the core ends with ERROR while the core is in
 reset (see the interface description for each case).
 
@@ -421,6 +424,14 @@ command and data registers have no reset and change only while the
 acknowledge is low, so a command that the core is carrying out stays stable.
 The core finishes it, raises and lowers the acknowledge, and keeps its own
 state.
+
+The synchronized reset reaches the slave two ``hclk`` edges after
+``hresetn`` falls, while a master in reset already drives ``htrans`` IDLE
+and leaves ``hwdata`` undefined. The slave therefore also reads the
+``hresetn`` port, which is timed like the other AHB-Lite inputs. While it is
+low, no address phase is taken, and a transfer whose command has not yet
+gone to the core returns to IDLE without loading ``hwdata`` or raising the
+request.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 module ccf_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        hresetn_raw,
   input  logic        scan_en,
 
   input  logic        hsel,
@@ -64,7 +65,7 @@ module ccf_ahb_slave (
   );
 
   // address phase
-  assign take = hsel && htrans[1] && hready;
+  assign take = hsel && htrans[1] && hready && hresetn_raw;
 
   ccf_clock_gate u_command_gate (
     .clk     (hclk),
@@ -86,12 +87,14 @@ module ccf_ahb_slave (
     take_q <= take;
   end
 
-  // The synchronized reset ends up to two cycles after the raw one, where a master may
-  // already start. A transfer taken then waits in ADDRESS until the reset has ended.
+  // The synchronized reset starts and ends up to two cycles after the raw one. A transfer
+  // taken once the raw reset has ended waits in ADDRESS until the synchronized one ends.
+  // While the raw reset is low no transfer is taken, and one still in ADDRESS is dropped,
+  // because a master in reset no longer drives its write data.
   always_comb begin
     state_next = state;
     if (!hresetn) begin
-      if (take || ((state == ADDRESS) && take_q))
+      if (take || ((state == ADDRESS) && take_q && hresetn_raw))
         state_next = ADDRESS;
       else
         state_next = IDLE;
@@ -106,7 +109,9 @@ module ccf_ahb_slave (
             state_next = IDLE;
         end
         ADDRESS: begin
-          if (!legal || !ready_sync)
+          if (!hresetn_raw)
+            state_next = IDLE;
+          else if (!legal || !ready_sync)
             state_next = ERROR_FIRST;
           else
             state_next = WAIT_ACK;
@@ -145,7 +150,7 @@ module ccf_ahb_slave (
   assign hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
 
   // write data, valid in the first data phase cycle
-  assign wdata_load = (state == ADDRESS) && bus_write;
+  assign wdata_load = (state == ADDRESS) && bus_write && hresetn_raw;
 
   ccf_clock_gate u_wdata_gate (
     .clk     (hclk),

@@ -59,7 +59,7 @@ module ccf_input
   logic                           framing_error_q;
 
   // beat acceptance
-  assign accept = s_axis_tvalid && ready_q;
+  assign accept = s_axis_tvalid && s_axis_tready;
   assign take = accept && (mode_q == NORMAL);
   assign insert = (mode_q == INSERT) && !stall;
   assign last_index = (index_q == 6'(BEATS - 1));
@@ -142,7 +142,9 @@ module ccf_input
     ready_q <= ready_next;
   end
 
-  assign s_axis_tready = ready_q;
+  // The ready register falls one edge after the synchronized reset, so the reset masks the
+  // port to keep a beat from being taken at the edge that clears the unit.
+  assign s_axis_tready = ready_q && rst_n;
 
   // I0 register
   ccf_clock_gate u_valid_gate (
