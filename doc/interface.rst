@@ -39,7 +39,7 @@ Top ports
      - out
      - 1
      - ``clk``
-     - register
+     - register, held at 0 by the synchronized core reset
    * - ``s_axis_tlast``
      - in
      - 1
@@ -105,7 +105,12 @@ A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both 1. ``s_axis_tready`` is 0 from the second rising
 edge of ``clk`` after ``rst_n`` falls until the reset ends, while the pipeline
 is stalled, while the input unit inserts zero beats after an
-early ``s_axis_tlast``, and at a frame boundary while ``RUN`` is 0.
+early ``s_axis_tlast``, and at a frame boundary while ``RUN`` is 0. The zero
+beats are inserted one in each cycle without stall, so after an early
+``s_axis_tlast`` at index k, ``s_axis_tready`` is 0 for
+4 x ``N_TILES`` - 1 - k cycles, longer by the cycles of stall, and then
+follows ``RUN``. ``s_axis_tready`` rises one ``clk`` cycle after a write sets
+``RUN``, unless the pipeline is stalled.
 
 Output stream
 ~~~~~~~~~~~~~

@@ -373,8 +373,9 @@ than 8 words. An assertion in ``ccf_output`` checks the bound.
 
 While ``stall_q`` is 1, no pipeline register upstream of the FIFO changes and
 no internal handshake completes. The FIFO keeps draining into ``m_axis``.
-``s_axis_tready`` is a register of its own, loaded from the inverted next
-state of the stall together with the framing and run conditions.
+``s_axis_tready`` comes from a register of its own, loaded from the inverted
+next state of the stall together with the framing and run conditions, and
+is held at 0 while the synchronized core reset is asserted.
 
 A frozen memory stage must keep its read data. The kit's memory drives X on
 ``rd_out`` after an edge with the chip enable low, and latches its address on
