@@ -1367,11 +1367,14 @@ of ``ccf_top_tb``.
        table and threshold accesses that meet a frame or the stall
    * - ``test=core_reset``
      - the case's core resets in mid-frame, then a core reset of 4 cycles
-       stepped through every ``clk`` cycle of a ``FRAMES`` read, and one of
-       5 cycles through a table write
+       stepped through every ``clk`` cycle of a ``FRAMES`` read, one of
+       5 cycles through a table write, and one of 8 cycles at each beat of
+       a frame that streams one beat every cycle
    * - ``test=bus_reset``
      - bus resets at random points of the case's stream, some during an
-       access
+       access, and one that falls just after the address phase of a word
+       write to ``THR_C``, ``THR_S``, ``CTRL``, a ``CAL`` word and a
+       ``GRID`` word
    * - ``test=reset_min``
      - random traffic and register accesses interrupted by each reset alone
        and by both, at their minimum lengths; each reset stepped through a
@@ -1379,8 +1382,11 @@ of ``ccf_top_tb``.
    * - ``test=framing``
      - early, missing and late ``s_axis_tlast``
    * - ``test=review``
-     - the frames of the design review findings, ``m_axis_tready``
-       toggling and then bursty
+     - the frames of the design review findings, and a frame for each
+       border tower of a tile and each neighbour of it outside the tile,
+       which holds in every tile an S seed on that tower, a C seed on that
+       neighbour and a weaker C seed inside the tile, with
+       ``m_axis_tready`` toggling and then bursty
    * - ``test=insert_stall``
      - ``FRAMES`` read while frames end; the stall while zero beats are
        inserted; ``RUN`` cleared during insertion, during discarding and
@@ -1440,6 +1446,18 @@ Resets
        between clocks
      - ``test=reset_min``
      - every ``clk`` cycle of a table write
+   * - no beat accepted while the input unit is in reset
+     - ``test=core_reset``, and the input stream checker in every run
+     - a core reset of 8 cycles that falls while a beat is offered in
+       every cycle, at each beat of a frame: ``s_axis_tready`` is 0 at
+       every ``clk`` edge from the third after ``rst_n`` falls to the
+       second after it rises
+   * - no write taken while the bus side is in reset
+     - ``test=bus_reset``
+     - ``hresetn`` falls 0.5 ns after the edge that takes a write's
+       address phase, and the master drives ``htrans`` IDLE and other data
+       on ``hwdata``: the word keeps its value, and a read in the first
+       cycle after the reset returns it with OKAY
 
 Neither reset alone is applied from power-up contents. Until its own reset
 has acted, the other side can start or answer a command of its power-up

@@ -90,6 +90,12 @@ def calibrate_beat(tdata, beat, cal):
 
 # tile capture
 
+# Each tile sees its own towers and two rings around them. The S seeds and sums of the own towers need
+# the first ring, and the C seeds and C sums of the first ring need the second, since pairing reaches into it.
+MARGIN = 2
+WINDOW = 4 + 2 * MARGIN
+
+
 @dataclass
 class TileWindow:
     tile: int
@@ -97,29 +103,27 @@ class TileWindow:
 
 
 def capture_tile(calibrated_beats, tile):
-    tile_row = tile // 4
-    tile_column = tile % 4
-    first_row = 4 * tile_row - 1
-    values = [[[0] * 6 for _ in range(6)] for _ in (S, C)]
+    first_row = 4 * (tile // 4) - MARGIN
+    first_column = 4 * (tile % 4) - MARGIN
+    values = [[[0] * WINDOW for _ in range(WINDOW)] for _ in (S, C)]
 
     for beat, lanes in enumerate(calibrated_beats):
         window_row = beat // 4 - first_row
-        if not 0 <= window_row < 6:
+        if not 0 <= window_row < WINDOW:
             continue
-        segment = beat % 4
-        if segment == tile_column:
-            captured = [(lane, lane + 1) for lane in range(LANES)]
-        elif segment == tile_column - 1:
-            captured = [(3, 0)]
-        elif segment == tile_column + 1:
-            captured = [(0, 5)]
-        else:
-            captured = []
-        for lane, window_column in captured:
+        for lane in range(LANES):
+            window_column = 4 * (beat % 4) + lane - first_column
+            if not 0 <= window_column < WINDOW:
+                continue
             for channel in (S, C):
                 values[channel][window_row][window_column] = lanes[lane][channel]
 
     return TileWindow(tile, values)
+
+
+# towers of the tile (reach 0), or of the tile and its first ring (reach 1), in scan order
+def tile_towers(reach=0):
+    return [(row, column) for row in range(-reach, 4 + reach) for column in range(-reach, 4 + reach)]
 
 
 # seeds
@@ -132,11 +136,11 @@ def is_earlier(dr, dc):
 
 
 def is_seed(values, row, column, threshold):
-    centre = values[row + 1][column + 1]
+    centre = values[row + MARGIN][column + MARGIN]
     if centre <= threshold:
         return False
     for dr, dc in NEIGHBOURS:
-        neighbour = values[row + 1 + dr][column + 1 + dc]
+        neighbour = values[row + MARGIN + dr][column + MARGIN + dc]
         if is_earlier(dr, dc):
             if not centre > neighbour:
                 return False
@@ -145,43 +149,41 @@ def is_seed(values, row, column, threshold):
     return True
 
 
-def find_seeds(window, channel, threshold):
+def find_seeds(window, channel, threshold, reach=0):
     values = window.values[channel]
-    return [(row, column) for row in range(4) for column in range(4)
+    return [(row, column) for row, column in tile_towers(reach)
             if is_seed(values, row, column, threshold)]
 
 
 # sums
 
-def tower_sums(window, channel):
+def tower_sums(window, channel, reach=0):
     values = window.values[channel]
-    sums = [[0] * 4 for _ in range(4)]
-    for row in range(4):
-        for column in range(4):
-            total = 0
-            for dr in (-1, 0, 1):
-                for dc in (-1, 0, 1):
-                    total += values[row + 1 + dr][column + 1 + dc]
-            sums[row][column] = total
+    sums = {}
+    for row, column in tile_towers(reach):
+        total = 0
+        for dr in (-1, 0, 1):
+            for dc in (-1, 0, 1):
+                total += values[row + MARGIN + dr][column + MARGIN + dc]
+        sums[(row, column)] = total
     return sums
 
 
 # pairing
 
+# the window may reach into the first ring, so c_seeds and c_sums cover the tile and that ring
 def pair_seed(row, column, c_seeds, c_sums):
     best = None
     for dr in (-1, 0, 1):
         for dc in (-1, 0, 1):
             candidate = (row + dr, column + dc)
-            if not (0 <= candidate[0] < 4 and 0 <= candidate[1] < 4):
-                continue
             if candidate not in c_seeds:
                 continue
-            if best is None or c_sums[candidate[0]][candidate[1]] > c_sums[best[0]][best[1]]:
+            if best is None or c_sums[candidate] > c_sums[best]:
                 best = candidate
     if best is None:
-        return c_sums[row][column]
-    return c_sums[best[0]][best[1]]
+        return c_sums[(row, column)]
+    return c_sums[best]
 
 
 # records
@@ -206,14 +208,14 @@ class Record:
 
 def tile_records(window, thr_s, thr_c):
     s_seeds = find_seeds(window, S, thr_s)
-    c_seeds = set(find_seeds(window, C, thr_c))
+    c_seeds = set(find_seeds(window, C, thr_c, reach=1))
     s_sums = tower_sums(window, S)
-    c_sums = tower_sums(window, C)
+    c_sums = tower_sums(window, C, reach=1)
 
     records = []
     for row, column in s_seeds:
         c_sum = pair_seed(row, column, c_seeds, c_sums)
-        records.append(Record(window.tile, row, column, s_sums[row][column], c_sum))
+        records.append(Record(window.tile, row, column, s_sums[(row, column)], c_sum))
     if not records:
         records.append(Record(window.tile, empty=True))
     return records

@@ -362,7 +362,7 @@ def review_frames(tiles):
                 frame.maps[channel][row][column] = 9000 if row % 2 == 0 and column % 2 == 0 else 1000
     frames.append((frame, (0, 0)))
 
-    # clipped window at tile 0's corner
+    # S seed at tile 0's corner, paired across the corner with tile 5
     frame = Frame(rows)
     frame.set(S, 3, 3, 5000)
     frame.set(C, 2, 2, 600)
@@ -371,6 +371,11 @@ def review_frames(tiles):
         frame.set(C, 4 + dr, 4 + dc, 3422)
     frame.set(C, 3, 3, 50)
     frame.set(C, 4, 4, 16000)
+    frames.append((frame, (0, 0)))
+    frame = Frame(rows)
+    frame.set(S, 3, 3, 5000)
+    frame.set(C, 4, 4, 4000)
+    frame.set(C, 2, 2, 1000)
     frames.append((frame, (0, 0)))
 
     # pairing ties and near ties
@@ -514,7 +519,7 @@ def check_weight_step(frame, cal, tiles, seed_row, column, low_sum):
         for channel in (S, C):
             if model.find_seeds(window, channel, 0) != [(seed_row, column)]:
                 raise AssertionError(f"weight step frame: tile {window.tile} has other seeds")
-            total = model.tower_sums(window, channel)[seed_row][column]
+            total = model.tower_sums(window, channel)[(seed_row, column)]
             if total % 128 != low_sum:
                 raise AssertionError(f"weight step frame: tile {window.tile} sum {total} is off the step")
 
@@ -567,12 +572,14 @@ def pairing_frames(tiles, cal):
         check_pairing(frame, cal, tiles, centre, winner)
         frames.append((frame, (0, 0)))
 
-    # no C seed near the S seed, and a C row sum above it with bit 15 set
+    # No C seed near the S seed, and a C row sum above it with bit 15 set. The larger tower in row 2
+    # makes it the seed, so the row below it holds none.
     frame = Frame(tiles)
     for tile in range(tiles):
         top = 4 * (tile // 4)
         left = 4 * (tile % 4)
         frame.set(S, top, left + 1, 3000)
+        frame.set(C, top + 2, left, 12001)
         for column in range(3):
             frame.set(C, top + 3, left + column, 12000)
     for window in tile_windows(frame, cal, tiles)[4:]:
@@ -585,12 +592,71 @@ def pairing_frames(tiles, cal):
 
 def check_pairing(frame, cal, tiles, centre, winner):
     for window in tile_windows(frame, cal, tiles):
-        c_seeds = set(model.find_seeds(window, C, 0))
-        c_sums = model.tower_sums(window, C)
+        c_seeds = set(model.find_seeds(window, C, 0, reach=1))
+        c_sums = model.tower_sums(window, C, reach=1)
         if model.find_seeds(window, S, 0) != [centre]:
             raise AssertionError(f"pairing frame: tile {window.tile} has other S seeds")
-        if winner not in c_seeds or model.pair_seed(*centre, c_seeds, c_sums) != c_sums[winner[0]][winner[1]]:
+        if winner not in c_seeds or model.pair_seed(*centre, c_seeds, c_sums) != c_sums[winner]:
             raise AssertionError(f"pairing frame: tile {window.tile} does not pair {centre} with {winner}")
+
+
+# An S seed on a border tower of every tile, a C seed just outside the tile beside it and a weaker C
+# seed inside the tile in the same window, two towers from the outer one. One frame for each border
+# tower and outer neighbour, so that every border is crossed straight and diagonally.
+BORDER_TOWERS = [(row, column) for row in range(4) for column in range(4) if row in (0, 3) or column in (0, 3)]
+
+
+def inside_partner(seed, outer):
+    window = [(seed[0] + dr, seed[1] + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)]
+    for row, column in window:
+        if 0 <= row < 4 and 0 <= column < 4 and max(abs(row - outer[0]), abs(column - outer[1])) == 2:
+            return row, column
+    raise AssertionError(f"border frame: no inside tower for {seed} and {outer}")
+
+
+def border_frames(rng, tiles, cal, grid):
+    frames = []
+    for seed in BORDER_TOWERS:
+        for dr, dc in model.NEIGHBOURS:
+            outer = (seed[0] + dr, seed[1] + dc)
+            if 0 <= outer[0] < 4 and 0 <= outer[1] < 4:
+                continue
+            inner = inside_partner(seed, outer)
+            s_peak = rng.randrange(1000, 16000)
+            c_outer = rng.randrange(9000, 16000)
+            c_inner = rng.randrange(500, 2000)
+            frame = Frame(tiles)
+            for tile in range(tiles):
+                top = 4 * (tile // 4)
+                left = 4 * (tile % 4)
+                frame.set(S, top + seed[0], left + seed[1], s_peak)
+                frame.set(C, top + outer[0], left + outer[1], c_outer)
+                frame.set(C, top + inner[0], left + inner[1], c_inner)
+            check_border(frame, cal, grid, tiles, seed, outer, inner)
+            frames.append((frame, (0, 0)))
+    return frames
+
+
+# the outer C seed wins wherever the frame holds it, and the inner seed or the sum at the S seed
+# would give a different word
+def check_border(frame, cal, grid, tiles, seed, outer, inner):
+    for window in tile_windows(frame, cal, tiles):
+        c_seeds = model.find_seeds(window, C, 0, reach=1)
+        c_sums = model.tower_sums(window, C, reach=1)
+        records = model.tile_records(window, 0, 0)
+        if len(records) != 1 or (records[0].row, records[0].column) != seed:
+            raise AssertionError(f"border frame {seed} {outer}: tile {window.tile} has other S seeds")
+        outer_inside = frame.inside(4 * (window.tile // 4) + outer[0], 4 * (window.tile % 4) + outer[1])
+        expected_seeds = [outer, inner] if outer_inside else [inner]
+        if sorted(place for place in c_seeds if place in expected_seeds) != sorted(expected_seeds):
+            raise AssertionError(f"border frame {seed} {outer}: tile {window.tile} lacks an intended C seed")
+        winner = outer if outer_inside else inner
+        if records[0].c_sum != c_sums[winner]:
+            raise AssertionError(f"border frame {seed} {outer}: tile {window.tile} is not paired with {winner}")
+        word = model.correct(records[0].s_sum, records[0].c_sum, grid)
+        for wrong in (c_sums[inner], c_sums[seed]):
+            if wrong != records[0].c_sum and model.correct(records[0].s_sum, wrong, grid) == word:
+                raise AssertionError(f"border frame {seed} {outer}: tile {window.tile} hides the C sum {wrong}")
 
 
 def case_review(tiles):
@@ -599,6 +665,7 @@ def case_review(tiles):
     grid = random_grid(rng)
     stream = Stream(tiles)
     frames = review_frames(tiles) + weight_step_frames(rng, tiles, cal) + pairing_frames(tiles, cal)
+    frames += border_frames(rng, tiles, cal, grid)
     for frame, thresholds in frames:
         stream.send(frame.words(), thresholds)
     return cal, grid, stream

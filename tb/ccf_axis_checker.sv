@@ -39,9 +39,10 @@ module ccf_axis_checker #(
     tvalid |-> !$isunknown({tdata, tlast}))
     else fail("tdata or tlast unknown while tvalid");
 
-  // two synchronizer flops and the port register put the design's side low three samples after rst_n
+  // tready is low once the reset has passed its two synchronizer flops, and tvalid, a register, one
+  // edge later
   quiet_in_reset: assert property (@(posedge sample_clk) disable iff (!armed)
-    !$past(rst_n, 3) |-> !(DESIGN_DRIVES_VALID ? tvalid : tready))
+    !$past(rst_n, DESIGN_DRIVES_VALID ? 3 : 2) |-> !(DESIGN_DRIVES_VALID ? tvalid : tready))
     else fail(DESIGN_DRIVES_VALID ? "tvalid high during a core reset" : "tready high during a core reset");
 
 endmodule

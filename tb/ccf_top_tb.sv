@@ -1189,6 +1189,76 @@ module ccf_top_tb;
     $display("%s: %0d steps, %0d OKAY, %0d ERROR", what, span, outcomes[AHB_OKAY], outcomes[AHB_ERROR]);
   endtask
 
+  // A core reset of 8 cycles falls between two clk edges while a beat is taken in every cycle, at each
+  // beat of a frame. The input unit is in reset from the second edge after the fall to the second edge
+  // after the rise, so s_axis_tready must be 0 from edge 3 through edge 10.
+  task automatic sweep_ready_in_core_reset();
+    localparam int LENGTH = 8;
+    logic ready_seen [LENGTH + 3];
+    logic valid_seen [LENGTH + 3];
+    int ready_count [LENGTH + 3];
+    int waited;
+    string summary;
+
+    foreach (ready_count[n])
+      ready_count[n] = 0;
+    ready_mode = READY_HIGH;
+    for (int step = 0; step < BEATS; step++) begin
+      write_after_reset(ADDR_CTRL, 32'h1);
+      for (int b = 0; b < 2 * BEATS; b++)
+        push_beat({4{32'($urandom)}}, b % BEATS == BEATS - 1, 0, 1'b1);
+
+      // beat `step` is offered next, after beats at the last three edges
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (!(input_framing.index == step && !input_framing.discarding && streak >= 3
+                   && last_beat_cycle == cycle && beat_queue.size() > LENGTH) && waited < 4000);
+      if (waited >= 4000) begin
+        fail($sformatf("beat %0d of a frame was never offered in a stream of one beat every cycle", step));
+        break;
+      end
+
+      rst_n = 1'b0;
+      fork
+        begin
+          repeat (LENGTH)
+            @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          core_reset_released();
+        end
+        for (int edge_number = 1; edge_number <= LENGTH + 2; edge_number++) begin
+          @(posedge clk_sample);
+          ready_seen[edge_number] = s_axis_tready;
+          valid_seen[edge_number] = s_axis_tvalid;
+        end
+      join
+
+      for (int edge_number = 1; edge_number <= LENGTH + 2; edge_number++) begin
+        if (ready_seen[edge_number])
+          ready_count[edge_number]++;
+        if (edge_number <= 3 && !valid_seen[edge_number])
+          fail($sformatf("no beat offered at clk edge %0d after rst_n fell", edge_number));
+        if (edge_number >= 3 && ready_seen[edge_number])
+          fail($sformatf("s_axis_tready 1 at clk edge %0d after rst_n fell at beat %0d of a frame, with the input unit in reset",
+                         edge_number, step));
+      end
+    end
+
+    // the beats left over flow once RUN is set
+    write_after_reset(ADDR_CTRL, 32'h1);
+    wait_input_drained();
+    wait_output_drained();
+    set_run(1'b0);
+    wait_idle();
+    summary = "";
+    for (int edge_number = 1; edge_number <= LENGTH + 2; edge_number++)
+      summary = {summary, $sformatf(" %0d:%0d", edge_number, ready_count[edge_number])};
+    $display("core reset of %0d cycles at each beat of a frame, clk edge:steps with s_axis_tready 1%s", LENGTH, summary);
+  endtask
+
   // runs
   task automatic run_workload();
     int rate;
@@ -1329,6 +1399,7 @@ module ccf_top_tb;
     word = $urandom_range(0, CAL_WORDS - 2);
     sweep_core_reset("core reset over a FRAMES read", 1'b0, ADDR_FRAMES, 4);
     sweep_core_reset("core reset over a table write", 1'b1, ADDR_CAL + 16'(4 * word), 5);
+    sweep_ready_in_core_reset();
 
     // the stream still works
     wait_idle();
@@ -1396,6 +1467,42 @@ module ccf_top_tb;
       fail("fewer than four bus resets during traffic");
   endtask
 
+  // The address phase of a word write is taken at an hclk edge and hresetn falls just after it, within
+  // the port's input budget. The master in reset drives IDLE and data of no write. Low for 8 cycles,
+  // after which the word must still hold its value.
+  localparam real CUT_FALL_NS = 0.5;
+
+  task automatic cut_write(string what, logic [15:0] addr, logic [31:0] held, logic [31:0] reset_data);
+    logic [31:0] rdata;
+    int result;
+    write_register(addr, held);
+    bus_lock();
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = addr;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    hburst = SINGLE;
+    @(posedge hclk_sample);
+    if (!hready)
+      fail($sformatf("%s: hready low where the write's address phase is due", what));
+    @(posedge hclk);
+    #(CUT_FALL_NS);
+    hresetn = 1'b0;
+    drive_address(0, 1'b1);
+    hwdata = reset_data;
+    repeat (8)
+      @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    access(1'b0, addr, '0, rdata, result, 3'd2, 1'b1);
+    bus_unlock();
+    if (result != AHB_OKAY || rdata != held)
+      fail($sformatf("%s at %h cut by a bus reset: read %s with %h, expected OKAY with %h (%h on hwdata during the reset)",
+                     what, addr, result_name(result), rdata, held, reset_data));
+  endtask
+
   task automatic run_bus_reset();
     load_case("random");
     power_up();
@@ -1411,6 +1518,22 @@ module ccf_top_tb;
       bus_reset_traffic();
     join
     report_latency();
+    check_counters(1'b0);
+
+    cut_write("THR_C write", ADDR_THR_C, 32'h0000_F902, 32'h0000_51A8);
+    cut_write("calibration word write", ADDR_CAL + 16'h0244, 32'h0400_0000, 32'h05A6_7250);
+    cut_write("THR_S write", ADDR_THR_S, 32'h0000_2C4B, 32'h0000_93D6);
+    cut_write("grid word write", ADDR_GRID + 16'h0094, 32'h1F37_0A4C, 32'h6C31_0E5B);
+    cut_write("CTRL write", ADDR_CTRL, 32'h0000_0000, 32'h0000_0001);
+    thresholds_known = 1'b0;
+
+    // the tables as loaded and a stream afterwards
+    write_register(ADDR_CTRL, 32'h0);
+    wait_idle();
+    write_register(ADDR_CAL + 16'h0244, cal_table[145]);
+    write_register(ADDR_GRID + 16'h0094, grid_table[37]);
+    for (int f = 0; f < 2; f++)
+      send_case_frame(f);
     check_counters(1'b0);
   endtask
 

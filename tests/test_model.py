@@ -1,4 +1,5 @@
 import pathlib
+import random
 import shutil
 import sys
 import tempfile
@@ -11,7 +12,13 @@ CASES = ROOT / "tests" / "cases"
 
 
 def empty_window(tile=0):
-    return model.TileWindow(tile, [[[0] * 6 for _ in range(6)] for _ in (model.S, model.C)])
+    size = model.WINDOW
+    return model.TileWindow(tile, [[[0] * size for _ in range(size)] for _ in (model.S, model.C)])
+
+
+# a tower given in tile coordinates; the first ring is at -1 and 4
+def place(window, channel, row, column, value):
+    window.values[channel][row + model.MARGIN][column + model.MARGIN] = value
 
 
 def frame_beats(towers, tiles=16):
@@ -66,11 +73,10 @@ def test_largest_sum_stays_in_grid():
 
 def test_equal_neighbours_scan_order():
     window = empty_window()
-    values = window.values[model.S]
-    values[1][1] = 500
-    values[1][2] = 500
-    values[3][4] = 300
-    values[4][3] = 300
+    place(window, model.S, 0, 0, 500)
+    place(window, model.S, 0, 1, 500)
+    place(window, model.S, 2, 3, 300)
+    place(window, model.S, 3, 2, 300)
     assert model.find_seeds(window, model.S, 0) == [(0, 0), (2, 3)]
 
     # a threshold equal to the peak makes no seed
@@ -80,37 +86,116 @@ def test_equal_neighbours_scan_order():
 
 def test_halo_neighbour_blocks_seed():
     window = empty_window()
-    window.values[model.S][0][0] = 800
-    window.values[model.S][1][1] = 800
+    place(window, model.S, -1, -1, 800)
+    place(window, model.S, 0, 0, 800)
     assert model.find_seeds(window, model.S, 0) == []
-    window.values[model.S][0][0] = 799
+    place(window, model.S, -1, -1, 799)
     assert model.find_seeds(window, model.S, 0) == [(0, 0)]
 
 
-def test_clipped_pairing_at_tile_border():
+def border_records(towers, tiles, tile):
+    cal = identity_table()
+    beats = frame_beats(towers, tiles)
+    calibrated = [model.calibrate_beat(tdata, beat, cal) for beat, tdata in enumerate(beats)]
+    return [(r.row, r.column, r.s_sum, r.c_sum) for r in model.tile_records(model.capture_tile(calibrated, tile), 0, 0)]
+
+
+def test_pairing_across_tile_border():
+    # the stronger C seed at (4, 4) lies in tile 5, the weaker one at (2, 2) in the S seed's own tile 0
+    towers = {(3, 3): (5000, 0), (4, 4): (0, 4000), (2, 2): (0, 1000)}
+    for tiles in model.LEGAL_TILES:
+        assert border_records(towers, tiles, 0) == [(3, 3, 5000, 4000)]
+        assert border_records(towers, tiles, 5) == [(0, 0, 0, 0)]
+
     towers = {(3, 3): (5000, 50), (2, 2): (0, 600), (4, 4): (0, 16000)}
     for dr, dc in model.NEIGHBOURS:
         towers.setdefault((2 + dr, 2 + dc), (0, 50))
         towers.setdefault((4 + dr, 4 + dc), (0, 3422))
-    cal = identity_table()
-    calibrated = [model.calibrate_beat(tdata, beat, cal) for beat, tdata in enumerate(frame_beats(towers))]
+    assert border_records(towers, 12, 0) == [(3, 3, 5000, 40004)]
 
-    tile0 = model.tile_records(model.capture_tile(calibrated, 0), 0, 0)
-    assert [(r.row, r.column, r.s_sum, r.c_sum) for r in tile0] == [(3, 3, 5000, 1000)]
-    tile5 = model.tile_records(model.capture_tile(calibrated, 5), 0, 0)
-    assert tile5[0].empty
-    assert model.tower_sums(model.capture_tile(calibrated, 5), model.C)[0][0] == 40004
+
+def test_ring_seed_needs_second_ring():
+    # (3, 3) beside tile 5 is no C seed, because (2, 2) two towers outside tile 5 is larger
+    towers = {(4, 4): (5000, 0), (3, 3): (0, 3000), (2, 2): (0, 3001), (5, 5): (0, 700)}
+    assert border_records(towers, 12, 5) == [(0, 0, 5000, 700)]
+    towers[(2, 2)] = (0, 2999)
+    assert border_records(towers, 12, 5) == [(0, 0, 5000, 5999)]
+
+
+def test_pairing_at_frame_edge():
+    # towers outside the frame count as zero, so the frame's corner tower takes its own window only
+    towers = {(0, 15): (900, 0), (1, 14): (0, 300), (11, 0): (800, 0), (10, 1): (0, 200)}
+    assert border_records(towers, 12, 3) == [(0, 3, 900, 300)]
+    assert border_records(towers, 12, 8) == [(3, 0, 800, 200)]
 
 
 def test_pairing_ties_and_no_seed():
-    sums = [[0] * 4 for _ in range(4)]
-    sums[0][0] = 2000
-    sums[2][2] = 2000
-    sums[1][1] = 77
-    assert model.pair_seed(1, 1, {(0, 0), (2, 2)}, sums) == 2000
-    sums[2][2] = 2001
-    assert model.pair_seed(1, 1, {(0, 0), (2, 2)}, sums) == 2001
-    assert model.pair_seed(1, 1, set(), sums) == 77
+    sums = {(row, column): 0 for row in range(-1, 5) for column in range(-1, 5)}
+    sums[(-1, -1)] = 2000
+    sums[(1, 1)] = 2000
+    sums[(0, 0)] = 77
+    assert model.pair_seed(0, 0, {(-1, -1), (1, 1)}, sums) == 2000
+    sums[(1, 1)] = 2001
+    assert model.pair_seed(0, 0, {(-1, -1), (1, 1)}, sums) == 2001
+    assert model.pair_seed(0, 0, set(), sums) == 77
+
+
+# every S seed against its whole 3 x 3 window in the frame, with frame-wide seeds and sums
+def whole_frame_records(calibrated, tiles, thr_s, thr_c):
+    rows = tiles
+
+    def value(channel, row, column):
+        if 0 <= row < rows and 0 <= column < model.COLUMNS:
+            lanes = calibrated[4 * row + column // 4]
+            return lanes[column % 4][channel]
+        return 0
+
+    def seed(channel, row, column, threshold):
+        centre = value(channel, row, column)
+        if centre <= threshold:
+            return False
+        for dr, dc in model.NEIGHBOURS:
+            neighbour = value(channel, row + dr, column + dc)
+            if centre < neighbour or (centre == neighbour and model.is_earlier(dr, dc)):
+                return False
+        return True
+
+    def total(channel, row, column):
+        return sum(value(channel, row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1))
+
+    records = []
+    for tile in range(tiles):
+        top = 4 * (tile // 4)
+        left = 4 * (tile % 4)
+        found = []
+        for row in range(top, top + 4):
+            for column in range(left, left + 4):
+                if not seed(model.S, row, column, thr_s):
+                    continue
+                window = [(row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)]
+                partners = [place for place in window if seed(model.C, *place, thr_c)]
+                best = max(partners, key=lambda place: total(model.C, *place), default=(row, column))
+                found.append((row - top, column - left, total(model.S, row, column), total(model.C, *best)))
+        records.append(found)
+    return records
+
+
+def test_pairing_matches_whole_frame():
+    rng = random.Random(25)
+    cal = identity_table()
+    for tiles in model.LEGAL_TILES:
+        for _ in range(40):
+            towers = {}
+            for _ in range(rng.randint(5, 60)):
+                place = (rng.randrange(tiles), rng.randrange(model.COLUMNS))
+                towers[place] = (rng.choice((0, rng.randrange(1, 3000))), rng.choice((0, rng.randrange(1, 3000))))
+            thr_s, thr_c = rng.choice(((0, 0), (500, 500), (0, 1500)))
+            calibrated = [model.calibrate_beat(tdata, beat, cal) for beat, tdata in enumerate(frame_beats(towers, tiles))]
+            expected = whole_frame_records(calibrated, tiles, thr_s, thr_c)
+            for tile in range(tiles):
+                records = model.tile_records(model.capture_tile(calibrated, tile), thr_s, thr_c)
+                found = [(r.row, r.column, r.s_sum, r.c_sum) for r in records if not r.empty]
+                assert found == expected[tile], f"{tiles} tiles, tile {tile}: {found} against {expected[tile]}"
 
 
 def test_early_tlast_inserts_zero_beats():
