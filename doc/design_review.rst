@@ -10,7 +10,11 @@ and clock structure against the requirements, read on the routed top of run
 T8. Cases E1 to E7 came from a review of the post-route repair stage and its
 macro clock recount, read on run E2, case E8 from the own flat timing
 of the clean build C2, case E9 from the top's sign-off of the clean
-build C7, and cases E10 to E12 from the clean build C9. Each row gives the
+build C7, and cases E10 to E12 from the clean build C9. Cases N1 to N13
+came from two reviews of the pairing over the whole window: N1 to N5 of a
+plan with a second ring of C samples in every tile, which was dropped, and
+N6 to N13 of the exchange between neighbouring tiles that replaced it. Each
+row gives the
 failing case, its severity, the fix in the design or the reason for none, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=review`` and so on).
@@ -107,11 +111,12 @@ Findings
      - An S seed at global (3, 3) with C seeds of sum 40,000 at (4, 4) in
        tile 5 and 1,000 at (2, 2) in tile 0 is paired with (2, 2).
      - serious
-     - None in the structure. The one-tower halo does not hold a halo
-       tower's neighbours, so C seeds exist only for own towers. The
-       specification states the limitation.
-     - ``test=review``: this frame in the ``review`` case, scored against
-       the model.
+     - Neighbouring tiles exchange the C seed flags and C sums of their
+       border towers, and each S seed is paired over its whole window
+       (specification, section Pairing).
+     - ``test=review``: this frame and frames with an S seed on each border
+       position of a tile and a stronger C seed across the border, scored
+       word by word against the model.
    * - R9
      - At 64 records a frame the collector is busy every cycle, so one lost
        cycle per tile switch grows the backlog until tile records are
@@ -557,3 +562,42 @@ Findings
        on the database that the stopped run wrote, at most three runs.
      - Run D1 on C9's second-round patch (0 router markers after the new session); the make loop was tried with a
        stand-in router that stops twice, always, or fails.
+   * - N1
+     - A second ring of C samples gives tile (1, 1) the C values of tower
+       rows 2 and 9 and columns 2 and 9, outside the one-tower halo that the
+       requirements give a tile.
+     - serious
+     - Plan dropped. Each tile keeps its one-tower halo and the neighbours
+       exchange their border towers' C seeds and sums.
+     - Specification, section Tile capture; the tile synthesis of the
+       exchange.
+   * - N2
+     - With the second ring the synthesized tile grew from 47,897 to 80,012
+       cells and from 5,942 to 9,702 um2 (banks, C seeds and C sums for 36
+       towers, pairing over 36 towers), above the tile's cell limit of
+       72,000 and far above the die area goal.
+     - serious
+     - Plan dropped, as for N1.
+     - Trial synthesis of both plans.
+   * - N3
+     - The later start of the upper tile rows leaves the Latency section's
+       derivation, the chain lengths and the power figures stale.
+     - minor
+     - Latency derivation updated for the exchange. Chain lengths and power
+       follow from the next build.
+     - ``test=workload`` (latency), scan shift, power run of the next
+       build.
+   * - N4
+     - Tile (1, 0) takes no tower from beat 0, yet latched its thresholds
+       "when it captures beat 0"; the start beat read likewise.
+     - minor
+     - The specification counts beats received, not captured.
+     - None needed beyond the text; the start shows at the ports only as
+       latency.
+   * - N5
+     - An S seed at (3, 3) with C seeds of equal sums at (2, 4) and (4, 2)
+       gives the same word whichever is chosen, so the tie rule cannot be
+       seen at the ports.
+     - minor
+     - The specification says that only the sum leaves the tile.
+     - None at the ports.

@@ -126,9 +126,11 @@ accepted.
 Tile ports
 ----------
 
-All signal pins of ``ccf_tile`` are on its south edge. Every input is
-registered inside the tile before use, except ``stall``, which reaches the
-clock-gate enables directly, and ``clu_ready``.
+The signal pins of ``ccf_tile`` are on its south edge, except the
+neighbour ports, which lie on the edge that faces the neighbour (specification,
+section Floorplan). Every input is registered inside the tile before use,
+except ``stall``, which reaches the clock-gate enables directly, and
+``clu_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +195,51 @@ clock-gate enables directly, and ``clu_ready``.
      - in, out
      - 2
      - scan chains; ``scan_out`` is tied low in the RTL
+   * - ``north_seed``, ``north_sum``
+     - out
+     - 4, 4 x 20
+     - C seed flags and C sums of own tower row 0, index = tower column
+   * - ``south_seed``, ``south_sum``
+     - out
+     - 4, 4 x 20
+     - the same for own tower row 3
+   * - ``west_seed``, ``west_sum``
+     - out
+     - 4, 4 x 20
+     - the same for own tower column 0, index = tower row
+   * - ``east_seed``, ``east_sum``
+     - out
+     - 4, 4 x 20
+     - the same for own tower column 3
+   * - ``ring_north_seed``, ``ring_north_sum``
+     - in
+     - 6, 6 x 20
+     - the tower row above the tile, index k = tower column k - 1
+   * - ``ring_south_seed``, ``ring_south_sum``
+     - in
+     - 6, 6 x 20
+     - the tower row below the tile, index k = tower column k - 1
+   * - ``ring_west_seed``, ``ring_west_sum``
+     - in
+     - 4, 4 x 20
+     - the tower column left of the tile, index = tower row
+   * - ``ring_east_seed``, ``ring_east_sum``
+     - in
+     - 4, 4 x 20
+     - the tower column right of the tile, index = tower row
 
 A beat reaches the tile when ``bcast_valid`` is 1 and ``stall`` is 0 at a
 rising edge. While ``stall`` is 1 the tile changes no register.
+
+The top joins each neighbour input to the output of the tile that holds
+those towers: ``ring_north`` of tile (R, C) takes ``south`` of tile
+(R-1, C) at indices 1 to 4, ``south[3]`` of tile (R-1, C-1) at index 0 and
+``south[0]`` of tile (R-1, C+1) at index 5, and ``ring_south`` takes
+``north`` of the row below in the same way. ``ring_west`` takes ``east`` of
+tile (R, C-1) and ``ring_east`` takes ``west`` of tile (R, C+1). An input
+with no tile behind it is tied to 0. The outputs come straight from the
+tile's second-stage C seed and C sum registers and hold from the edge that
+loads them until the next frame loads them again.
 
 Registers
 ---------

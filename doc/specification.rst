@@ -94,9 +94,10 @@ Pipeline
    * - T1
      - ``ccf_tile``
      - capture of own towers and halo into the frame's bank
-   * - P1 to P5
+   * - P1 to P6
      - ``ccf_tile``
-     - seeds, 3 x 3 sums, pairing, record buffer
+     - seeds, 3 x 3 sums, neighbours' C seeds and sums, pairing, record
+       buffer
    * - C1, C2
      - ``ccf_collect``
      - column collectors, final collector
@@ -205,11 +206,14 @@ tile's second-stage registers and enter a register of the receiving tile, so
 every path between tiles runs from register to register. A neighbour outside
 the array gives zero sums and no seed.
 
-The values of tile row R+1 are ready two cycles after that row starts, so
-tile row R loads its ring then and pairs in the next cycle. The last tile
-row loads its ring two cycles after its own start. Every tile sees every
-beat, so each one counts the start of the row below from the broadcast beat
-number. A tile reads the registers of its neighbours at most 32 beats after
+A tile's second-stage C registers load at the third enabled edge after the
+edge at which its input register takes the start beat. Tile row R loads its
+ring registers at the next enabled edge after those of tile row R+1 load,
+and the last tile row at the next enabled edge after its own load. The record
+buffer loads one enabled edge later. Every tile sees every beat, so each one
+counts these edges from the broadcast beat number itself, frozen by the same
+stall as the other tiles, and the tile reset clears the flops that count
+them. A tile reads the registers of its neighbours at most 32 beats after
 they were loaded, and they are loaded again only with the next frame,
 4 x ``N_TILES`` beats after the last load.
 
