@@ -18,6 +18,24 @@ module ccf_tile
   input  logic                clu_ready,
   output logic [RECORD_W-1:0] clu_data,
 
+  output logic [3:0]              north_seed,
+  output logic [3:0][SUM_W-1:0]   north_sum,
+  output logic [3:0]              south_seed,
+  output logic [3:0][SUM_W-1:0]   south_sum,
+  output logic [3:0]              west_seed,
+  output logic [3:0][SUM_W-1:0]   west_sum,
+  output logic [3:0]              east_seed,
+  output logic [3:0][SUM_W-1:0]   east_sum,
+
+  input  logic [5:0]              ring_north_seed,
+  input  logic [5:0][SUM_W-1:0]   ring_north_sum,
+  input  logic [5:0]              ring_south_seed,
+  input  logic [5:0][SUM_W-1:0]   ring_south_sum,
+  input  logic [3:0]              ring_west_seed,
+  input  logic [3:0][SUM_W-1:0]   ring_west_sum,
+  input  logic [3:0]              ring_east_seed,
+  input  logic [3:0][SUM_W-1:0]   ring_east_sum,
+
   input  logic                scan_en,
   // scan_in is joined at scan insertion; test_mode has no use here because every tile reset is synchronous
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,7 +48,6 @@ module ccf_tile
   logic                             rst_n_q;
   logic                             go;
   logic                             first_valid;
-  logic                             second_valid;
   logic                             control_enable;
   logic                             control_clk;
   logic                             load_first;
@@ -43,6 +60,27 @@ module ccf_tile
   logic [15:0]                      seed_c;
   logic [15:0][SUM_W-1:0]           sum_s;
   logic [15:0][SUM_W-1:0]           sum_c;
+  logic                             bcast_valid_q;
+  logic [5:0]                       bcast_beat_q;
+  logic [1:0]                       tile_row_q;
+  logic [5:0]                       ring_beat;
+  logic                             ring_start;
+  logic                             ring_go;
+  logic                             ring_first_valid;
+  logic                             ring_second_valid;
+  logic                             pair_valid;
+  logic                             ring_enable;
+  logic                             ring_clk;
+  logic [5:0]                       ring_north_seed_q;
+  logic [5:0][SUM_W-1:0]            ring_north_sum_q;
+  logic [5:0]                       ring_south_seed_q;
+  logic [5:0][SUM_W-1:0]            ring_south_sum_q;
+  logic [3:0]                       ring_west_seed_q;
+  logic [3:0][SUM_W-1:0]            ring_west_sum_q;
+  logic [3:0]                       ring_east_seed_q;
+  logic [3:0][SUM_W-1:0]            ring_east_sum_q;
+  logic [35:0]                      region_seed;
+  logic [35:0][SUM_W-1:0]           region_sum;
   logic [3:0][RECORD_W-3:0]         slot_data;
   logic [3:0]                       slot_valid;
   logic                             empty;
@@ -87,10 +125,18 @@ module ccf_tile
   always_ff @(posedge control_clk) begin
     if (!rst_n_q) begin
       first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      bcast_valid_q <= 1'b0;
+      ring_go <= 1'b0;
+      ring_first_valid <= 1'b0;
+      ring_second_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
       first_valid <= go;
-      second_valid <= first_valid;
+      bcast_valid_q <= bcast_valid;
+      ring_go <= ring_start;
+      ring_first_valid <= ring_go;
+      ring_second_valid <= ring_first_valid;
+      pair_valid <= ring_second_valid;
     end
   end
 
@@ -137,15 +183,81 @@ module ccf_tile
     .sum         (sum_c)
   );
 
+  // border exports
+  for (genvar index = 0; index < 4; index++) begin : g_border
+    assign north_seed[index] = seed_c[index];
+    assign north_sum[index] = sum_c[index];
+    assign south_seed[index] = seed_c[12 + index];
+    assign south_sum[index] = sum_c[12 + index];
+    assign west_seed[index] = seed_c[4 * index];
+    assign west_sum[index] = sum_c[4 * index];
+    assign east_seed[index] = seed_c[4 * index + 3];
+    assign east_sum[index] = sum_c[4 * index + 3];
+  end
+
+  // The ring registers load in the cycle in which the tile row below holds its second-stage
+  // values (the last row its own). The rows above and beside keep theirs until their next
+  // frame's loads, at least 16 beats later.
+  always_ff @(posedge control_clk) begin
+    bcast_beat_q <= bcast_beat;
+    tile_row_q <= tile_id[3:2];
+  end
+
+  assign ring_beat = (tile_row_q >= 2'(TILE_ROWS - 2)) ? 6'(BEATS - 1) : {tile_row_q, 4'd0} + 6'd35;
+  assign ring_start = bcast_valid_q && bcast_beat_q == ring_beat;
+  assign ring_enable = ring_second_valid && !stall;
+
+  ccf_clock_gate u_ring_gate (
+    .clk     (clk),
+    .enable  (ring_enable),
+    .scan_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring_north_seed_q <= ring_north_seed;
+    ring_north_sum_q <= ring_north_sum;
+    ring_south_seed_q <= ring_south_seed;
+    ring_south_sum_q <= ring_south_sum;
+    ring_west_seed_q <= ring_west_seed;
+    ring_west_sum_q <= ring_west_sum;
+    ring_east_seed_q <= ring_east_seed;
+    ring_east_sum_q <= ring_east_sum;
+  end
+
+  // C region of 6 x 6 towers, own towers in rows and columns 1 to 4
+  for (genvar row = 0; row < 6; row++) begin : g_region_row
+    for (genvar col = 0; col < 6; col++) begin : g_region_col
+      localparam int TOWER = 6 * row + col;
+
+      if (row == 0) begin : g_north
+        assign region_seed[TOWER] = ring_north_seed_q[col];
+        assign region_sum[TOWER] = ring_north_sum_q[col];
+      end else if (row == 5) begin : g_south
+        assign region_seed[TOWER] = ring_south_seed_q[col];
+        assign region_sum[TOWER] = ring_south_sum_q[col];
+      end else if (col == 0) begin : g_west
+        assign region_seed[TOWER] = ring_west_seed_q[row - 1];
+        assign region_sum[TOWER] = ring_west_sum_q[row - 1];
+      end else if (col == 5) begin : g_east
+        assign region_seed[TOWER] = ring_east_seed_q[row - 1];
+        assign region_sum[TOWER] = ring_east_sum_q[row - 1];
+      end else begin : g_own
+        assign region_seed[TOWER] = seed_c[4 * (row - 1) + col - 1];
+        assign region_sum[TOWER] = sum_c[4 * (row - 1) + col - 1];
+      end
+    end
+  end
+
   // pairing
   ccf_tile_pair u_pair (
     .clk        (clk),
     .rst_n      (rst_n_q),
-    .valid      (second_valid),
+    .valid      (pair_valid),
     .seed_s     (seed_s),
-    .seed_c     (seed_c),
+    .seed_c     (region_seed),
     .sum_s      (sum_s),
-    .sum_c      (sum_c),
+    .sum_c      (region_sum),
     .slot_data  (slot_data),
     .slot_valid (slot_valid),
     .empty      (empty)
@@ -157,7 +269,7 @@ module ccf_tile
     .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .stall      (stall),
-    .load       (second_valid),
+    .load       (pair_valid),
     .slot_data  (slot_data),
     .slot_valid (slot_valid),
     .empty      (empty),

@@ -5,20 +5,21 @@ module ccf_tile_pair
   input  logic                     rst_n,
   input  logic                     valid,
   input  logic [15:0]              seed_s,
-  input  logic [15:0]              seed_c,
+  input  logic [35:0]              seed_c,
   input  logic [15:0][SUM_W-1:0]   sum_s,
-  input  logic [15:0][SUM_W-1:0]   sum_c,
+  input  logic [35:0][SUM_W-1:0]   sum_c,
   output logic [3:0][RECORD_W-3:0] slot_data,
   output logic [3:0]               slot_valid,
   output logic                     empty
 );
 
-  // towers are numbered 4 x row + column inside the tile
+  // C towers are numbered 6 x row + column over the own towers and their ring, with the ring in row and
+  // column 0 and 5; own towers are numbered 4 x row + column
   function automatic int distance(int first, int second);
     int row_step;
     int col_step;
-    row_step = first / 4 - second / 4;
-    col_step = first % 4 - second % 4;
+    row_step = first / 6 - second / 6;
+    col_step = first % 6 - second % 6;
     if (row_step < 0) begin
       row_step = -row_step;
     end
@@ -28,11 +29,15 @@ module ccf_tile_pair
     return (row_step > col_step) ? row_step : col_step;
   endfunction
 
+  function automatic int region(int tower);
+    return 6 * (tower / 4 + 1) + tower % 4 + 1;
+  endfunction
+
   function automatic int far_count();
     int count;
     count = 0;
-    for (int first = 0; first < 16; first++) begin
-      for (int second = first + 1; second < 16; second++) begin
+    for (int first = 0; first < 36; first++) begin
+      for (int second = first + 1; second < 36; second++) begin
         if (distance(first, second) == 2) begin
           count++;
         end
@@ -46,7 +51,7 @@ module ccf_tile_pair
     int count;
     count = 0;
     for (int a = 0; a < first; a++) begin
-      for (int b = a + 1; b < 16; b++) begin
+      for (int b = a + 1; b < 36; b++) begin
         if (distance(a, b) == 2) begin
           count++;
         end
@@ -74,8 +79,8 @@ module ccf_tile_pair
   logic                     swap_bottom;
 
   // C seeds are never neighbours, so only towers two apart need a sum comparison
-  for (genvar first = 0; first < 16; first++) begin : g_first
-    for (genvar second = first + 1; second < 16; second++) begin : g_second
+  for (genvar first = 0; first < 36; first++) begin : g_first
+    for (genvar second = first + 1; second < 36; second++) begin : g_second
       if (distance(first, second) == 2) begin : g_far
         localparam int INDEX = far_index(first, second);
         assign later_wins[INDEX] = sum_c[second] > sum_c[first];
@@ -83,11 +88,11 @@ module ccf_tile_pair
     end
   end
 
-  // no C seed around a tower
+  // no C seed around an own tower
   for (genvar center = 0; center < 16; center++) begin : g_alone
-    logic [15:0] near;
-    for (genvar tower = 0; tower < 16; tower++) begin : g_tower
-      if (distance(center, tower) <= 1) begin : g_near
+    logic [35:0] near;
+    for (genvar tower = 0; tower < 36; tower++) begin : g_tower
+      if (distance(region(center), tower) <= 1) begin : g_near
         assign near[tower] = seed_c[tower];
       end else begin : g_away
         assign near[tower] = 1'b0;
@@ -99,7 +104,7 @@ module ccf_tile_pair
   // one record per quadrant
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
     logic [3:0]  seat;
-    logic [15:0] pick;
+    logic [35:0] pick;
 
     logic [3:0][SUM_W-1:0] seat_sum;
     logic [3:0][3:0]       seat_place;
@@ -114,17 +119,18 @@ module ccf_tile_pair
       assign seat_place[index] = 4'(TOWER);
     end
 
-    for (genvar tower = 0; tower < 16; tower++) begin : g_tower
+    for (genvar tower = 0; tower < 36; tower++) begin : g_tower
       logic [3:0] chosen;
 
       for (genvar index = 0; index < 4; index++) begin : g_seat
-        localparam int CENTER = quadrant_tower(quadrant, index);
+        localparam int SEED = quadrant_tower(quadrant, index);
+        localparam int CENTER = region(SEED);
 
         if (distance(CENTER, tower) <= 1) begin : g_near
-          logic [15:0] clear;
+          logic [35:0] clear;
           logic        wins;
 
-          for (genvar other = 0; other < 16; other++) begin : g_other
+          for (genvar other = 0; other < 36; other++) begin : g_other
             if (distance(CENTER, other) <= 1 && distance(tower, other) == 2) begin : g_far
               if (tower < other) begin : g_later
                 localparam int INDEX = far_index(tower, other);
@@ -139,7 +145,7 @@ module ccf_tile_pair
           end
 
           if (CENTER == tower) begin : g_self
-            assign wins = (seed_c[tower] && &clear) || alone[tower];
+            assign wins = (seed_c[tower] && &clear) || alone[SEED];
           end else begin : g_other_tower
             assign wins = seed_c[tower] && &clear;
           end
@@ -155,7 +161,7 @@ module ccf_tile_pair
 
     always_comb begin
       paired_sum = '0;
-      for (int tower = 0; tower < 16; tower++) begin
+      for (int tower = 0; tower < 36; tower++) begin
         if (pick[tower]) begin
           paired_sum = paired_sum | sum_c[tower];
         end
@@ -203,8 +209,16 @@ module ccf_tile_pair
 
     seed_s_per_quadrant: assert property (@(posedge clk)
       !(reset_seen && rst_n && valid) || $countones(seed_s & MASK) <= 1);
-    seed_c_per_quadrant: assert property (@(posedge clk)
-      !(reset_seen && rst_n && valid) || $countones(seed_c & MASK) <= 1);
+  end
+
+  // two C seeds are never neighbours
+  for (genvar row = 0; row < 5; row++) begin : g_check_row
+    for (genvar col = 0; col < 5; col++) begin : g_col
+      localparam logic [35:0] MASK = 36'h0c3 << (6 * row + col);
+
+      seed_c_per_block: assert property (@(posedge clk)
+        !(reset_seen && rst_n && valid) || $countones(seed_c & MASK) <= 1);
+    end
   end
 
 endmodule

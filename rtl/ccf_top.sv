@@ -93,6 +93,18 @@ module ccf_top
   logic [N_TILES-1:0]                clu_ready;
   logic [N_TILES-1:0][RECORD_W-1:0]  clu_data;
 
+  // the zero ring around the array and the outer borders of the edge tiles are never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TILE_ROWS+1:0][5:0][3:0]              north_seed;
+  logic [TILE_ROWS+1:0][5:0][3:0][SUM_W-1:0]   north_sum;
+  logic [TILE_ROWS+1:0][5:0][3:0]              south_seed;
+  logic [TILE_ROWS+1:0][5:0][3:0][SUM_W-1:0]   south_sum;
+  logic [TILE_ROWS+1:0][5:0][3:0]              west_seed;
+  logic [TILE_ROWS+1:0][5:0][3:0][SUM_W-1:0]   west_sum;
+  logic [TILE_ROWS+1:0][5:0][3:0]              east_seed;
+  logic [TILE_ROWS+1:0][5:0][3:0][SUM_W-1:0]   east_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic                              cluster_valid;
   logic [SUM_W-1:7]                  cluster_s_sum;
   logic [SUM_W-1:7]                  cluster_c_sum;
@@ -258,26 +270,61 @@ module ccf_top
     .bcast_data  (bcast_data)
   );
 
+  // tile borders on a grid with a ring of zero tiles around the array
+  for (genvar row = 0; row < TILE_ROWS + 2; row++) begin : g_border_row
+    for (genvar col = 0; col < 6; col++) begin : g_border_col
+      if (row == 0 || row == TILE_ROWS + 1 || col == 0 || col == 5) begin : g_zero
+        assign north_seed[row][col] = '0;
+        assign north_sum[row][col] = '0;
+        assign south_seed[row][col] = '0;
+        assign south_sum[row][col] = '0;
+        assign west_seed[row][col] = '0;
+        assign west_sum[row][col] = '0;
+        assign east_seed[row][col] = '0;
+        assign east_sum[row][col] = '0;
+      end
+    end
+  end
+
   // tile array, tile = 4 x row + column
   for (genvar tile = 0; tile < N_TILES; tile++) begin : g_tile
+    localparam int ROW = tile / 4 + 1;
+    localparam int COL = tile % 4 + 1;
+
     ccf_tile u_tile (
-      .clk         (clk),
-      .rst_n       (tile_rst_n_q),
-      .bcast_valid (bcast_valid[tile % 4]),
-      .bcast_frame (bcast_frame[tile % 4]),
-      .bcast_beat  (bcast_beat[tile % 4]),
-      .bcast_data  (bcast_data[tile % 4]),
-      .thr_s       (thr_s),
-      .thr_c       (thr_c),
-      .tile_id     (4'(tile)),
-      .stall       (stall_central_q),
-      .clu_valid   (clu_valid[tile]),
-      .clu_ready   (clu_ready[tile]),
-      .clu_data    (clu_data[tile]),
-      .scan_en     (scan_en),
-      .test_mode   (test_mode),
-      .scan_in     (scan_in[2*tile +: 2]),
-      .scan_out    (scan_out[2*tile +: 2])
+      .clk             (clk),
+      .rst_n           (tile_rst_n_q),
+      .bcast_valid     (bcast_valid[tile % 4]),
+      .bcast_frame     (bcast_frame[tile % 4]),
+      .bcast_beat      (bcast_beat[tile % 4]),
+      .bcast_data      (bcast_data[tile % 4]),
+      .thr_s           (thr_s),
+      .thr_c           (thr_c),
+      .tile_id         (4'(tile)),
+      .stall           (stall_central_q),
+      .clu_valid       (clu_valid[tile]),
+      .clu_ready       (clu_ready[tile]),
+      .clu_data        (clu_data[tile]),
+      .north_seed      (north_seed[ROW][COL]),
+      .north_sum       (north_sum[ROW][COL]),
+      .south_seed      (south_seed[ROW][COL]),
+      .south_sum       (south_sum[ROW][COL]),
+      .west_seed       (west_seed[ROW][COL]),
+      .west_sum        (west_sum[ROW][COL]),
+      .east_seed       (east_seed[ROW][COL]),
+      .east_sum        (east_sum[ROW][COL]),
+      .ring_north_seed ({south_seed[ROW-1][COL+1][0], south_seed[ROW-1][COL], south_seed[ROW-1][COL-1][3]}),
+      .ring_north_sum  ({south_sum[ROW-1][COL+1][0], south_sum[ROW-1][COL], south_sum[ROW-1][COL-1][3]}),
+      .ring_south_seed ({north_seed[ROW+1][COL+1][0], north_seed[ROW+1][COL], north_seed[ROW+1][COL-1][3]}),
+      .ring_south_sum  ({north_sum[ROW+1][COL+1][0], north_sum[ROW+1][COL], north_sum[ROW+1][COL-1][3]}),
+      .ring_west_seed  (east_seed[ROW][COL-1]),
+      .ring_west_sum   (east_sum[ROW][COL-1]),
+      .ring_east_seed  (west_seed[ROW][COL+1]),
+      .ring_east_sum   (west_sum[ROW][COL+1]),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode),
+      .scan_in         (scan_in[2*tile +: 2]),
+      .scan_out        (scan_out[2*tile +: 2])
     );
   end
 
