@@ -63,6 +63,26 @@ def subtract(rect, cut):
 
 bloated = open(bloated_path).read()
 shapes = obstruction_layers(open(shapes_path).read())
+
+# The top may never route over the tile below the open layer, and reaches the tile's signal pins only at
+# its edges, which hold pins on all four sides.
+width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", bloated).groups())
+blocked = obstruction_layers(bloated)
+for number in range(1, int(open_layer[1:])):
+    rects = [[float(value) for value in line.split()[1:5]] for line in blocked.get(f"M{number}", [])]
+    if not any(x0 <= 0 and y0 <= 0 and x1 >= width and y1 >= height for x0, y0, x1, y1 in rects):
+        raise SystemExit(f"abstract_lef: M{number} is not blocked over the whole {width} x {height} um outline")
+inner = []
+for match in re.finditer(r"  PIN (\S+)\n(.*?)\n  END \1\n", bloated, re.S):
+    if re.search(r"USE (POWER|GROUND) ;", match.group(2)):
+        continue
+    for line in match.group(2).splitlines():
+        if line.split()[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(value) for value in line.split()[1:5])
+            if x0 > 0 and y0 > 0 and x1 < width and y1 < height:
+                inner.append(match.group(1))
+if inner:
+    raise SystemExit(f"abstract_lef: {len(inner)} signal pins away from the outline, first {inner[:4]}")
 if open_layer not in shapes:
     raise SystemExit(f"abstract_lef: the shapes abstract has no {open_layer} obstruction")
 

@@ -167,7 +167,33 @@ if design_name == "ccf_tile":
 
 # pins
 if design_name == "ccf_tile":
-    pins_on(r".*", "south", {os.environ["FLOOR_PIN_LAYER"]})
+    vertical = {os.environ["FLOOR_PIN_LAYER"]}
+    pins_on(r"(?!(ring_)?(south|east|west)_).*", "south", vertical)
+    pins_on(r"(ring_)?south_.*", "north", vertical)
+    pins_on(r"(ring_)?west_.*", "west", {"M4"})
+    pins_on(r"(ring_)?east_.*", "east", {"M4"})
+
+    # Each neighbour output must face the input it drives on the next tile, across the channel: south k
+    # and ring_north k+1 at one x, east k and ring_west k at one y.
+    def middle(name, axis):
+        box = pin_edges(block.findBTerm(name))[0][2]
+        return (box.xMin() + box.xMax()) / 2 if axis == "x" else (box.yMin() + box.yMax()) / 2
+
+    facing = 0
+    apart = []
+    for output, partner, shift, axis in (("south", "ring_north", 1, "x"), ("north", "ring_south", 1, "x"),
+                                         ("east", "ring_west", 0, "y"), ("west", "ring_east", 0, "y")):
+        for bterm in signal_pins():
+            match = re.fullmatch(rf"{output}_(seed|sum)\[(\d+)\]", bterm.getName())
+            if not match:
+                continue
+            bits = 1 if match.group(1) == "seed" else 20
+            other = f"{partner}_{match.group(1)}[{int(match.group(2)) + shift * bits}]"
+            if block.findBTerm(other) is None or middle(bterm.getName(), axis) != middle(other, axis):
+                apart.append(bterm.getName())
+            facing += 1
+    check(facing and not apart, f"{facing} neighbour outputs face their inputs across the channel"
+          + (f", apart: {apart[:4]}" if apart else ""))
     clock = block.findBTerm("clk")
     shapes = pin_edges(clock)
     centre = (shapes[0][2].xMin() + shapes[0][2].xMax()) / 2 if shapes else 0

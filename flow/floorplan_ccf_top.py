@@ -43,15 +43,17 @@ if len(tiles) % 4 or len(calibration) != 8 or len(grid) != 4:
     raise SystemExit(f"floorplan: {len(tiles)} tiles, {len(calibration)} and {len(grid)} memories")
 
 # tile array
-# Tile pitches are whole row pairs, so every tile sees the top's rails as it saw its own. Across, a tile
-# stands on a whole number of sites and of M5 tracks (432 nm), so its pins, which lie on its own M5
-# tracks, lie on the top's too.
+# Across, a tile stands on a whole number of sites and of M5 tracks (432 nm), so its north and south
+# pins, which lie on its own M5 tracks, lie on the top's too. Up, it stands on a whole number of row
+# pairs and of M4 tracks (2.16 um), so that it sees the top's rails as it saw its own and its west and
+# east pins lie on the top's M4 tracks.
 tile_width = um(tiles[0].getMaster().getWidth())
 tile_height = um(tiles[0].getMaster().getHeight())
 channel = float(os.environ["FLOOR_CHANNEL"])
-TILE_STEP = 0.432
-pitch_x = math.floor((tile_width + channel) / TILE_STEP) * TILE_STEP
-pitch_y = math.floor((tile_height + channel) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+TILE_STEP_X = 0.432
+TILE_STEP_Y = 2.16
+pitch_x = math.floor((tile_width + channel) / TILE_STEP_X) * TILE_STEP_X
+pitch_y = math.floor((tile_height + channel) / TILE_STEP_Y) * TILE_STEP_Y
 rows = len(tiles) // 4
 array_width = 3 * pitch_x + tile_width
 array_height = (rows - 1) * pitch_y + tile_height
@@ -76,8 +78,8 @@ design.evalTclString(
 )
 design.evalTclString(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 
-array_x = math.ceil((margin + west) / TILE_STEP) * TILE_STEP
-array_y = math.ceil((margin + south) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+array_x = math.ceil((margin + west) / TILE_STEP_X) * TILE_STEP_X
+array_y = math.ceil((margin + south) / TILE_STEP_Y) * TILE_STEP_Y
 for index, tile in enumerate(tiles):
     row, column = divmod(index, 4)
     place(tile, array_x + column * pitch_x, array_y + row * pitch_y, "R0")

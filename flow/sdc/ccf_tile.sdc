@@ -55,6 +55,16 @@ set_input_delay {*}$outside -min 0 [get_ports clu_ready]
 set_output_delay {*}$outside -max $budget [get_ports {clu_valid clu_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {clu_valid clu_data*}]
 
+# neighbour tiles
+set ring_inputs [get_ports {ring_north_* ring_south_* ring_west_* ring_east_*}]
+set ring_outputs [get_ports {north_* south_* west_* east_*}]
+set_input_delay {*}$outside -max $budget $ring_inputs
+# Neighbour values run from one tile's register to the next tile's, on two tile clock trees that can stand
+# about 32 ps apart, so the tile adds the hold delay that a register-to-register path across the channel lacks.
+set_input_delay {*}$outside -min -40 $ring_inputs
+set_output_delay {*}$outside -max $budget $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs
+
 # reset
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
