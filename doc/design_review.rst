@@ -601,3 +601,71 @@ Findings
      - minor
      - The specification says that only the sum leaves the tile.
      - None at the ports.
+   * - N6
+     - With 16 tiles and an early ``s_axis_tlast`` at index 0, tile rows 2
+       and 3 are ready 16 cycles after the inserted beat 63, and their
+       empty records reach the final collector 8 cycles later: the last
+       word leaves 99 cycles after the early beat (98 at index 1, 97 at
+       index 2).
+     - minor
+     - None in the structure. The design is built with 12 tiles, where the
+       same case takes 83 cycles by the plan's count; the specification's
+       Parameters table states the limit at 16 tiles.
+     - ``test=framing`` (early ``s_axis_tlast``) with 12 tiles.
+   * - N7
+     - A neighbour value runs from one tile's register to the next tile's
+       across a 10 um channel, with no logic. Two tile clock trees that stand
+       about 32 ps apart at FF leave such a path short of hold.
+     - serious
+     - The tile's constraints give the ring inputs a minimum input delay of
+       -40 ps, so each tile adds the missing hold delay inside itself.
+     - Hold at FF in the top's sign-off and in flat timing across the
+       tiles. Not yet run on a layout with the exchange.
+   * - N8
+     - West and east tile pins on M4 lie off the top's M4 tracks when the
+       tile rows stand on a step of whole row pairs only (118.26 um is
+       2,463.75 tracks).
+     - minor
+     - Tile rows stand on a step of 2.16 um, a whole number of row pairs
+       and of M4 tracks.
+     - The top's floorplan in CI on the placed tile's abstract.
+   * - N9
+     - The exchange adds 420 ring registers and pairing over 36 towers, so
+       the tile at 58% utilization, and with it the die, outgrow the die
+       area goal, which was derived from the tile before the change.
+     - serious
+     - None at 58% tile utilization. The outline is derived again from the
+       new synthesis, and the die area stands as a listed miss with its
+       figure.
+     - Tile synthesis and the top's floorplan in CI; sign-off's goals on
+       the next build.
+   * - N10
+     - "Ready two cycles after that row starts" can be read as the same edge
+       at which the neighbour's registers load, so that the ring takes the
+       previous frame's values.
+     - minor
+     - The specification gives the edges: the ring loads at the next
+       enabled edge after the neighbour's second-stage registers load.
+     - ``test=review``: the border frames differ from frame to frame, so a
+       value of the previous frame changes the words.
+   * - N11
+     - The diagonal inputs cannot lie straight across a channel from their
+       drivers, and one output drives two tiles.
+     - minor
+     - The diagonal inputs lie at the ends of their edges, next to the
+       diagonal neighbour's outputs, and the top routes them through the
+       channel crossing.
+     - Routing of the top on the next build.
+   * - N12
+     - The top's M5 straps in the channels between tile rows cover some of
+       the straight M5 paths between facing pins.
+     - minor
+     - None. The router steps those wires aside on M4 in the channel.
+     - Routing and DRC of the top on the next build.
+   * - N13
+     - The interface description said that every tile pin is on the south
+       edge and listed no neighbour port.
+     - minor
+     - The tile port table lists the neighbour ports, their sources and
+       when they hold.
+     - None needed beyond the text.

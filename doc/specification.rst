@@ -25,7 +25,8 @@ Parameters
      - meaning
    * - ``N_TILES``
      - 12
-     - tiles, in rows of four (12 or 16)
+     - tiles, in rows of four (12 or 16; with 16 an early ``s_axis_tlast``
+       at index 0 to 2 exceeds the latency limit by up to 3 cycles)
    * - tower rows
      - ``N_TILES``
      - a frame has ``N_TILES`` rows of 16 towers (12)
