@@ -4,8 +4,10 @@ Khiva-CCF is the cluster finder of a dual-readout calorimeter trigger, built as
 an ASAP7 hard macro. Each frame of 12 x 16 towers arrives as 48 beats of four
 towers on a 128-bit AXI4-Stream. The top level calibrates every sample from
 eight 64x28 SRAMs and broadcasts each beat to twelve identical hardened tiles
-(`ccf_tile`). Each tile seeds and sums its own 4 x 4 towers in both maps and
-pairs each S seed with a C seed. The top collects the clusters, corrects each
+(`ccf_tile`). Each tile seeds and sums its own 4 x 4 towers in both maps,
+exchanges the C seeds and C sums of its border towers with its eight
+neighbours, and pairs each S seed with the strongest C seed of its 3 x 3
+window. The top collects the clusters, corrects each
 through a 32 x 32 grid held in four 256x32 SRAMs, and sends one 64-bit word per
 cluster. Thresholds, tables and counters sit behind AHB-Lite. The core clock
 is 941 ps at SS (0.63 V, 100 C), and the AHB-Lite clock runs at 250 MHz.
@@ -26,6 +28,19 @@ empty keep-out in the northeast corner.
 
 The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
+
+The RTL has changed since every layout below was built, so no layout of the
+current design exists yet and the figures of runs C1 to C9, T and F describe
+the design before these changes. Three faults were mended at the ports of
+`ccf_top`: an S seed on a tile border is now paired over its whole window,
+through the exchange of border C seeds and C sums between neighbouring tiles
+(new tile ports on all four edges, a ring register stage, and pairing over
+36 towers); `s_axis_tready` is 0 while the input unit is in reset; and a
+write whose data phase a bus reset cuts has no effect. Each has a test in
+the testbench that fails on the RTL before the mend. The tile now
+synthesizes to 66,441 cells and 8,079 um2 (47,897 and 5,942 before), so its
+outline at 58% utilization, and the die with it, grow past the die area goal
+of 224,800 um2, which was derived from the tile before the change.
 
 Run C9, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
 empty build folder at commit 0383fbf, ran over two working periods; the
@@ -81,7 +96,7 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | hold at FF | WNS >= 0 | tile +6.5 ps; top +15.4 ps; flat +6.5 ps | F7, C5 |
 | scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
-| frame latency without backpressure | at most 96 cycles | 44 | bench |
+| frame latency without backpressure | at most 96 cycles | 61 | bench, current RTL |
 | mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, C5 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, C5 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
@@ -141,7 +156,7 @@ routing took 7 to 17% less time than at 8 (run C6).
 | model and cases | `python3 tests/test_model.py` | hand-worked arithmetic and the committed expectations | pass (CI) |
 | four-state run after reset | `python3 tests/xcheck.py` | no control output unknown after reset | pass (CI) |
 | queue overfill | `python3 tests/overfill.py` | a forced third push into the collector's full two-entry queue trips the RTL assertion that no record is overwritten; the same traffic unforced fills the queue and passes | pass (CI) |
-| tile floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | on the tile after global placement: the utilization setting of 58%, placed utilization from 1 point below to 3 points above that setting over its growth (58% / 1.117 = 51.9%), every pin on the south edge, signals and clock up to M6, supply straps and pins on M6, both chains | pass (CI) |
+| tile floorplan and settings | `make -f flow/level.mk LEVEL=ccf_tile check` | on the tile after global placement: the utilization setting of 58%, placed utilization from 1 point below to 3 points above that setting over its growth (58% / 1.117 = 51.9%), the neighbour ports on the edges that face their neighbours, each output at the place of the input it drives on the next tile, every other pin on the south edge, signals and clock up to M6, supply straps and pins on M6, both chains | pass (CI) |
 | top floorplan and settings | `make -f flow/level.mk LEVEL=ccf_top ci-floorplan` | the top's floorplan on an abstract of the placed tile: 1.6:1 outline, the northeast keep-out of 15% by 25% with no cell and with a placement blockage and routing blockages on M1 to M7, input stream pins west, output stream pins east below the keep-out, bus, clock, reset and test pins south, channels of at most 10 um, calibration memories west of the array and grid memories east under the keep-out, both R0, signals and clock up to M7. The top's supply straps and chains are not built at this stage. | pass (CI) |
 | stall copies | `python3 tests/check_stall_copies.py build/ccf_top/1_synth/ccf_top.v` | the three stall registers kept apart in synthesis | pass (CI) |
 | scan shift | `make check-scan-tile check-scan-top` | every chain of both levels shifts, with its traced length | pass on the final netlists of the tile and the top of run C5 |
