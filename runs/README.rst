@@ -596,14 +596,14 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Router started again in a session of its own <d1_route_retry.rst>`_
    * - C10
      - both
-     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 09059c4 with an empty build folder, started at 07:05; stopped in the tile's build with the working period
+     - ``make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8`` in a fresh clone of commit 09059c4 with an empty build folder; stopped in the tile's detailed route with the working period, and its build folder was gone in the next, so it was not continued
      -
      -
      -
      -
      -
      -
-     - not yet recorded
+     - none (no result)
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
