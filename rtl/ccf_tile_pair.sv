@@ -15,99 +15,70 @@ module ccf_tile_pair
 
   // C towers are numbered 6 x row + column over the own towers and their ring, with the ring in row and
   // column 0 and 5; own towers are numbered 4 x row + column
-  function automatic int distance(int first, int second);
-    int row_step;
-    int col_step;
-    row_step = first / 6 - second / 6;
-    col_step = first % 6 - second % 6;
-    if (row_step < 0) begin
-      row_step = -row_step;
-    end
-    if (col_step < 0) begin
-      col_step = -col_step;
-    end
-    return (row_step > col_step) ? row_step : col_step;
-  endfunction
-
   function automatic int region(int tower);
     return 6 * (tower / 4 + 1) + tower % 4 + 1;
-  endfunction
-
-  function automatic int far_count();
-    int count;
-    count = 0;
-    for (int first = 0; first < 36; first++) begin
-      for (int second = first + 1; second < 36; second++) begin
-        if (distance(first, second) == 2) begin
-          count++;
-        end
-      end
-    end
-    return count;
-  endfunction
-
-  // position of the pair (first, second), first < second, in the list of far pairs
-  function automatic int far_index(int first, int second);
-    int count;
-    count = 0;
-    for (int a = 0; a < first; a++) begin
-      for (int b = a + 1; b < 36; b++) begin
-        if (distance(a, b) == 2) begin
-          count++;
-        end
-      end
-    end
-    for (int b = first + 1; b < second; b++) begin
-      if (distance(first, b) == 2) begin
-        count++;
-      end
-    end
-    return count;
   endfunction
 
   function automatic int quadrant_tower(int quadrant, int seat);
     return 4 * (2 * (quadrant / 2) + seat / 2) + 2 * (quadrant % 2) + seat % 2;
   endfunction
 
-  localparam int FAR_PAIRS = far_count();
+  logic [5:0][3:0][SUM_W-1:0] triple;
+  logic [15:0]                alone;
+  logic [3:0][RECORD_W-3:0]   record;
+  logic [3:0]                 present;
+  logic                       swap_top;
+  logic                       swap_bottom;
 
-  logic [FAR_PAIRS-1:0]     later_wins;
-  logic [15:0]              alone;
-  logic [3:0][RECORD_W-3:0] record;
-  logic [3:0]               present;
-  logic                     swap_top;
-  logic                     swap_bottom;
+  // largest C seed sum of each row triple, centred on own columns
+  for (genvar row = 0; row < 6; row++) begin : g_triple_row
+    for (genvar col = 0; col < 4; col++) begin : g_triple_col
+      localparam int MIDDLE = 6 * row + col + 1;
+      localparam int LEFT = MIDDLE - 1;
+      localparam int RIGHT = MIDDLE + 1;
 
-  // C seeds are never neighbours, so only towers two apart need a sum comparison
-  for (genvar first = 0; first < 36; first++) begin : g_first
-    for (genvar second = first + 1; second < 36; second++) begin : g_second
-      if (distance(first, second) == 2) begin : g_far
-        localparam int INDEX = far_index(first, second);
-        assign later_wins[INDEX] = sum_c[second] > sum_c[first];
-      end
+      logic left_ahead;
+      logic take_left;
+      logic take_right;
+
+      // C seeds are never neighbours, so the middle excludes both ends and one comparison is enough
+      assign left_ahead = sum_c[LEFT] >= sum_c[RIGHT];
+      assign take_left = seed_c[LEFT] && (!seed_c[RIGHT] || left_ahead);
+      assign take_right = seed_c[RIGHT] && (!seed_c[LEFT] || !left_ahead);
+
+      assign triple[row][col] = ({SUM_W{take_left}} & sum_c[LEFT])
+                              | ({SUM_W{take_right}} & sum_c[RIGHT])
+                              | ({SUM_W{seed_c[MIDDLE]}} & sum_c[MIDDLE]);
     end
   end
 
   // no C seed around an own tower
   for (genvar center = 0; center < 16; center++) begin : g_alone
-    logic [35:0] near;
-    for (genvar tower = 0; tower < 36; tower++) begin : g_tower
-      if (distance(region(center), tower) <= 1) begin : g_near
-        assign near[tower] = seed_c[tower];
-      end else begin : g_away
-        assign near[tower] = 1'b0;
-      end
+    localparam int MIDDLE = region(center);
+
+    logic [8:0] near;
+
+    for (genvar index = 0; index < 9; index++) begin : g_near
+      assign near[index] = seed_c[MIDDLE + 6 * (index / 3 - 1) + index % 3 - 1];
     end
+
     assign alone[center] = !(|near);
   end
 
   // one record per quadrant
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
-    logic [3:0]  seat;
-    logic [35:0] pick;
+    logic [3:0] seat;
 
     logic [3:0][SUM_W-1:0] seat_sum;
     logic [3:0][3:0]       seat_place;
+    logic [2:0][SUM_W-1:0] row_best;
+    logic [SUM_W-1:0]      center_sum;
+    logic                  first_ahead_second;
+    logic                  first_ahead_third;
+    logic                  second_ahead_third;
+    logic                  take_first;
+    logic                  take_second;
+    logic                  take_third;
     logic [SUM_W-1:0]      paired_sum;
     logic [SUM_W-1:0]      seed_sum;
     logic [3:0]            place;
@@ -119,54 +90,37 @@ module ccf_tile_pair
       assign seat_place[index] = 4'(TOWER);
     end
 
-    for (genvar tower = 0; tower < 36; tower++) begin : g_tower
-      logic [3:0] chosen;
-
-      for (genvar index = 0; index < 4; index++) begin : g_seat
-        localparam int SEED = quadrant_tower(quadrant, index);
-        localparam int CENTER = region(SEED);
-
-        if (distance(CENTER, tower) <= 1) begin : g_near
-          logic [35:0] clear;
-          logic        wins;
-
-          for (genvar other = 0; other < 36; other++) begin : g_other
-            if (distance(CENTER, other) <= 1 && distance(tower, other) == 2) begin : g_far
-              if (tower < other) begin : g_later
-                localparam int INDEX = far_index(tower, other);
-                assign clear[other] = !seed_c[other] || !later_wins[INDEX];
-              end else begin : g_earlier
-                localparam int INDEX = far_index(other, tower);
-                assign clear[other] = !seed_c[other] || later_wins[INDEX];
-              end
-            end else begin : g_pass
-              assign clear[other] = 1'b1;
-            end
-          end
-
-          if (CENTER == tower) begin : g_self
-            assign wins = (seed_c[tower] && &clear) || alone[SEED];
-          end else begin : g_other_tower
-            assign wins = seed_c[tower] && &clear;
-          end
-
-          assign chosen[index] = seat[index] && wins;
-        end else begin : g_away
-          assign chosen[index] = 1'b0;
-        end
-      end
-
-      assign pick[tower] = |chosen;
-    end
-
+    // row triples of the seed's window, and the centre when the window holds no C seed
     always_comb begin
-      paired_sum = '0;
-      for (int tower = 0; tower < 36; tower++) begin
-        if (pick[tower]) begin
-          paired_sum = paired_sum | sum_c[tower];
+      row_best = '0;
+      center_sum = '0;
+      for (int index = 0; index < 4; index++) begin
+        int tower;
+        tower = quadrant_tower(quadrant, index);
+        if (seat[index]) begin
+          for (int row = 0; row < 3; row++) begin
+            row_best[row] = row_best[row] | triple[tower / 4 + row][tower % 4];
+          end
+          if (alone[tower]) begin
+            center_sum = center_sum | sum_c[region(tower)];
+          end
         end
       end
     end
+
+    // largest of the three rows
+    assign first_ahead_second = row_best[0] >= row_best[1];
+    assign first_ahead_third = row_best[0] >= row_best[2];
+    assign second_ahead_third = row_best[1] >= row_best[2];
+    assign take_first = first_ahead_second && first_ahead_third;
+    assign take_second = !first_ahead_second && second_ahead_third;
+    assign take_third = !take_first && !take_second;
+
+    // every row is zero when the window holds no C seed, so the centre's sum is merged with an or
+    assign paired_sum = ({SUM_W{take_first}} & row_best[0])
+                      | ({SUM_W{take_second}} & row_best[1])
+                      | ({SUM_W{take_third}} & row_best[2])
+                      | center_sum;
 
     always_comb begin
       seed_sum = '0;
