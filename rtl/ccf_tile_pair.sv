@@ -69,9 +69,11 @@ module ccf_tile_pair
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
     logic [3:0] seat;
 
-    logic [3:0][SUM_W-1:0] seat_sum;
-    logic [3:0][3:0]       seat_place;
-    logic [2:0][SUM_W-1:0] row_best;
+    logic [3:0][SUM_W-1:0]      seat_sum;
+    logic [3:0][3:0]            seat_place;
+    logic [3:0][2:0][SUM_W-1:0] seat_row;
+    logic [3:0][SUM_W-1:0]      seat_center;
+    logic [2:0][SUM_W-1:0]      row_best;
     logic [SUM_W-1:0]      center_sum;
     logic                  first_ahead_second;
     logic                  first_ahead_third;
@@ -88,25 +90,20 @@ module ccf_tile_pair
       assign seat[index] = seed_s[TOWER];
       assign seat_sum[index] = sum_s[TOWER];
       assign seat_place[index] = 4'(TOWER);
+
+      // row triples of the seed's window, and the centre when the window holds no C seed
+      for (genvar row = 0; row < 3; row++) begin : g_row
+        assign seat_row[index][row] = {SUM_W{seat[index]}} & triple[TOWER / 4 + row][TOWER % 4];
+      end
+
+      assign seat_center[index] = {SUM_W{seat[index] && alone[TOWER]}} & sum_c[region(TOWER)];
     end
 
-    // row triples of the seed's window, and the centre when the window holds no C seed
-    always_comb begin
-      row_best = '0;
-      center_sum = '0;
-      for (int index = 0; index < 4; index++) begin
-        int tower;
-        tower = quadrant_tower(quadrant, index);
-        if (seat[index]) begin
-          for (int row = 0; row < 3; row++) begin
-            row_best[row] = row_best[row] | triple[tower / 4 + row][tower % 4];
-          end
-          if (alone[tower]) begin
-            center_sum = center_sum | sum_c[region(tower)];
-          end
-        end
-      end
+    for (genvar row = 0; row < 3; row++) begin : g_best
+      assign row_best[row] = seat_row[0][row] | seat_row[1][row] | seat_row[2][row] | seat_row[3][row];
     end
+
+    assign center_sum = seat_center[0] | seat_center[1] | seat_center[2] | seat_center[3];
 
     // largest of the three rows
     assign first_ahead_second = row_best[0] >= row_best[1];
