@@ -615,9 +615,17 @@ Floorplan
 ---------
 
 The tile is a square hard macro of 108.05 x 108.54 um with a core inset of
-0.54 um on each side. All 229 signal pins lie on its south edge on M5, with
-``clk`` at the middle, the broadcast lanes 0 and 1 and chain 0 to its west
-and lanes 2 and 3, the cluster port and chain 1 to its east. The tile's
+0.54 um on each side. The 229 pins of the broadcast, configuration, cluster,
+clock, reset and test ports lie on its south edge on M5, with ``clk`` at the
+middle, the broadcast lanes 0 and 1 and chain 0 to its west and lanes 2 and
+3, the cluster port and chain 1 to its east. The neighbour ports lie on the
+edge that faces the neighbour. Tile row 0 stands at the south of the array,
+so the ports toward the tower row above the tile (``north`` and
+``ring_north``, 210 pins) lie at the ends of the south edge, those toward
+the row below at the ends of the north edge, on M5, and the west and east
+ports (168 pins each) on the west and east edges on M4. Every output stands at the same place along its edge as the input
+that it drives on the facing tile, so each net crosses the channel
+straight, and the diagonal inputs lie at the corners. The tile's
 signals route on M2 to M5 and its clock tree on M4 and M5, so that M6 holds
 only the tile's supply straps. Run T3 routed the tile at 57.6% core
 utilization with no global-route overflow (M2 53%, M3 57%, M4 23% and M5 15%
@@ -640,10 +648,10 @@ between the straps and on all of M7. Without this, every horizontal top net must
 pass a 10 um channel, and global routing of the top overflows. The supply
 straps are pin shapes only and not obstructions, because global routing takes
 away the M7 capacity above every M6 obstruction of a macro and would close M7
-over each strap row. The tiles stand on a step of 432 nm, a whole number of
-sites and of M5 tracks, so that the tile pins lie on the top's M5 tracks. The
-memories stand on a step of 2.16 um, a whole number of rows and of M4 tracks,
-for the same reason.
+over each strap row. The tiles stand on a step of 432 nm across, a whole
+number of sites and of M5 tracks, and of 2.16 um up, a whole number of row
+pairs and of M4 tracks, so that the tile pins lie on the top's tracks. The
+memories stand on a step of 2.16 um for the same reason.
 
 .. list-table::
    :header-rows: 1
