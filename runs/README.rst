@@ -604,6 +604,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      -
      - none (no result)
+   * - S2
+     - ``ccf_tile``
+     - synthesis of three forms of pairing over the whole window (commits of the mend)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     - second ring 9,702 (80,012 cells); exchange, all pairs 8,079 (66,441); exchange, rows of three 7,083 (57,980)
+     - `Pairing over the whole window <s2_pairing_window.rst>`_
+   * - T10
+     - ``ccf_tile``
+     - the exchange with all-pairs pairing (commit 076f241), floorplan to the clock tree at six threads; stopped in global routing
+     - +54.7 after the clock tree
+     - 0
+     - +6.2 at FF
+     - not run
+     - not run
+     - 9,084 cells, 58% of a 124.74 um core
+     - `Pairing over the whole window <s2_pairing_window.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
