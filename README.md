@@ -97,7 +97,7 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 61 | bench, current RTL |
-| mutants caught (all, control) | 85%, 70% | tile 28 of 30, 19 of 20 (pass); top 25 of 30, 18 of 20 (open, tool: the five survivors proved equivalent by `make check-mutants`) | F7, C5 |
+| mutants caught (all, control) | 85%, 70% | current RTL: top 24 of 30 (open, tool:, see `signoff/pending`); before the exchange: tile 28 of 30, 19 of 20 (pass), top 25 of 30, 18 of 20 | CI of the current tree; F7, C5 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, C5 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 224,800 um2 | current RTL, derived: 645.41 x 403.38 um (1.600:1), 260,345 um2, over the goal (listed in `signoff/pending`); before the exchange between tiles 598.81 x 374.76 um, 224,410 um2 | S2 (derived), T8 floorplan |
@@ -165,6 +165,6 @@ routing took 7 to 17% less time than at 8 (run C6).
 | clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C5: 86.9 ps at SS, 83.8 ps at FF |
 | Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass at SS, TT and FF on the tile and the top of run C5; margins beyond the views at SS: tile 20.1 ps, top 50.2 ps on an input's setup |
 | power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3, on the top of C2 at SS (run W4) and on the top of C3 at TT (run F17), each with the tile's folder of its corner |
-| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C5's clone, 31 minutes on two threads |
+| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C5's clone, 31 minutes on two threads, for the survivors of the RTL before the exchange between tiles; not run on the current RTL, whose survivors it does not yet name |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
