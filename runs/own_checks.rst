@@ -30,6 +30,25 @@ Each check that the project writes was run once on a bad input and failed.
    * - ``flow/check_floorplan.py``
      - ``clk`` moved to the north edge of the tile
      - failed "on the south edge" and "middle of the south edge"
+   * - ``flow/check_floorplan.py``, the top on the placed tile's abstract
+       (``make -f flow/level.mk LEVEL=ccf_top ci-floorplan``)
+     - ``FLOOR_KEEPOUT_WIDTH=0.10``, ``FLOOR_KEEPOUT_HEIGHT=0.30``,
+       ``FLOOR_GRID_ORIENT=MY``, ``FLOOR_CAL_ORIENT=MX``,
+       ``ROUTE_LAYERS=M2-M8`` and ``FLOOR_CHANNEL=12.0`` on the command line;
+       a copy of the top's floorplan script with the streams' edges swapped
+     - the keep-out's cells and blockages, "grid memories R0 (MY)",
+       "calibration memories R0 (MX)", "up to M8, limit M7", "channels 11.61
+       to 11.88 um" and both edge items failed, exit 2 each time
+   * - ``flow/check_floorplan.py``, the tile's placed utilization and pins
+     - a copy of the tile's floorplan script with a core 8% larger, through
+       global placement; ``FLOOR_GROWTH=1.05`` and
+       ``FLOOR_UTILIZATION=0.52`` against the placed tile; one neighbour pin
+       moved by a track, pins on the wrong edge
+     - "-1.9 points from 51.9%", "-1.6 points", the setting item and the
+       band, the facing item and the edge items failed
+   * - ``flow/abstract_lef.py``
+     - an abstract with a signal pin inside the tile's outline
+     - "signal pins away from the outline" and exit
    * - ``tests/check_stall_copies.py``
      - the synthesized top with ``stall_east_q`` renamed away
      - ``FAIL  stall_east_q: 0 flop(s)`` and exit 1
