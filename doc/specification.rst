@@ -1434,8 +1434,10 @@ of ``ccf_top_tb``.
      - the frames of the design review findings, and a frame for each
        border tower of a tile and each neighbour of it outside the tile,
        which holds in every tile an S seed on that tower, a C seed on that
-       neighbour and a weaker C seed inside the tile, with
-       ``m_axis_tready`` toggling and then bursty
+       neighbour and a weaker C seed inside the tile, frames in which every
+       row triple of the pairing holds C seeds at both ends, once with each
+       end larger, and C sums of 524,288 or more are paired in every quadrant
+       and window row, with ``m_axis_tready`` toggling and then bursty
    * - ``test=insert_stall``
      - ``FRAMES`` read while frames end; the stall while zero beats are
        inserted; ``RUN`` cleared during insertion, during discarding and

@@ -160,7 +160,7 @@ def review_calibration():
     words = []
     for bank in range(8):
         for beat in range(model.CAL_DEPTH):
-            gain = 16384 if beat < 32 else 65535
+            gain = 16384 if beat < 16 else 65000
             words.append(model.calibration_word(gain, 0))
     return words
 
@@ -659,13 +659,133 @@ def check_border(frame, cal, grid, tiles, seed, outer, inner):
                 raise AssertionError(f"border frame {seed} {outer}: tile {window.tile} hides the C sum {wrong}")
 
 
+# Row triples with C seeds at both ends, the same in every tile. Each layout gives the S seeds (row,
+# first column) and the C seed rows (row, first column), with columns two apart; the C seeds alternate
+# between the larger and the smaller value, so the S seeds two columns apart see opposite ends win.
+TRIPLE_LAYOUTS = [
+    ([(0, 0), (2, 1)], [(0, 1), (2, 0)]),
+    ([(0, 1), (2, 0)], [(0, 0), (2, 1)]),
+    ([(1, 0), (3, 1)], [(1, 1), (3, 0)]),
+    ([(1, 1), (3, 0)], [(1, 0), (3, 1)]),
+    ([(0, 0), (2, 0)], [(3, 1)]),
+    ([(0, 1), (2, 1)], [(3, 0)]),
+    ([(1, 0), (3, 0)], [(0, 1)]),
+    ([(1, 1), (3, 1)], [(0, 0)]),
+]
+
+# the row above and below the seed of the layouts above, for bit 19 in those window rows
+EXTRA_LAYOUT = ([(0, 0), (2, 0)], [(1, 1)])
+
+BIT_19 = 1 << 19
+
+
+def triple_frames(tiles, cal, grid):
+    frames = []
+    triples = set()
+    rows = set()
+    layouts = [(layout, swap) for layout in TRIPLE_LAYOUTS for swap in (False, True)] + [(EXTRA_LAYOUT, False)]
+    for (s_seeds, c_rows), swap in layouts:
+        for spread in range(200, 1400, 50):
+            values = (16383 - spread, 16383) if swap else (16383, 16383 - spread)
+            frame = Frame(tiles)
+            places = []
+            for tile in range(tiles):
+                top = 4 * (tile // 4)
+                left = 4 * (tile % 4)
+                for row, first in s_seeds:
+                    for column in (first, first + 2):
+                        frame.set(S, top + row, left + column, 5000)
+                for row, first in c_rows:
+                    for value, column in zip(values, (first, first + 2)):
+                        frame.set(C, top + row, left + column, value)
+                        places.append((top + row, left + column))
+
+            # neighbours lift every sum past bit 19 on the high gains, and stay below the seed where the gain
+            # steps up
+            levels = {}
+            for row, column in places:
+                peak = calibrated_value(cal, C, row, column, frame.maps[C][row][column])
+                for dr, dc in model.NEIGHBOURS:
+                    place = (row + dr, column + dc)
+                    if not frame.inside(*place):
+                        continue
+                    level = levels.get(place, 14900)
+                    while calibrated_value(cal, C, *place, level) >= peak:
+                        level -= 100
+                    levels[place] = level
+            for place, level in levels.items():
+                frame.set(C, *place, level)
+            found = check_triples(frame, cal, grid, tiles, s_seeds, c_rows)
+            if found is not None:
+                triples |= found[0]
+                rows |= found[1]
+                frames.append((frame, (0, 0)))
+                break
+        else:
+            raise AssertionError(f"triple frame {s_seeds} {c_rows}: no spread changes the word")
+
+    missing = {(row, column, end) for row in range(6) for column in range(4) for end in ("left", "right")} - triples
+    if missing:
+        raise AssertionError(f"triple frames: no case for {sorted(missing)}")
+    missing = {(quadrant, row) for quadrant in range(4) for row in range(3)} - rows
+    if missing:
+        raise AssertionError(f"triple frames: no C sum with bit 19 for {sorted(missing)}")
+    return frames
+
+
+# Returns the triples (region row, column, winning end) and the quadrants and window rows with bit 19
+# that the frame shows in any tile, or None when a wrong end or a lost bit 19 keeps some word.
+def check_triples(frame, cal, grid, tiles, s_seeds, c_rows):
+    triples = set()
+    rows = set()
+    s_places = sorted((row, column) for row, first in s_seeds for column in (first, first + 2))
+    for window in tile_windows(frame, cal, tiles):
+        top = 4 * (window.tile // 4)
+        left = 4 * (window.tile % 4)
+        c_places = [(row + shift, column + move) for row, first in c_rows for column in (first, first + 2)
+                    for shift in (-4, 0, 4) for move in (-4, 0, 4)]
+        c_places = sorted((row, column) for row, column in c_places
+                          if -1 <= row <= 4 and -1 <= column <= 4 and frame.inside(top + row, left + column))
+        if model.find_seeds(window, S, 0) != s_places:
+            raise AssertionError(f"triple frame: tile {window.tile} has other S seeds")
+        c_seeds = model.find_seeds(window, C, 0, reach=1)
+        if c_seeds != c_places:
+            raise AssertionError(f"triple frame: tile {window.tile} has C seeds {c_seeds}, not {c_places}")
+        c_sums = model.tower_sums(window, C, reach=1)
+
+        for record in model.tile_records(window, 0, 0):
+            seed = (record.row, record.column)
+            ends = [(row, column) for row, column in c_seeds
+                    if abs(row - seed[0]) <= 1 and abs(column - seed[1]) == 1]
+            if not ends:
+                continue
+            winner = max(ends, key=lambda place: c_sums[place])
+            if record.c_sum != c_sums[winner]:
+                raise AssertionError(f"triple frame: tile {window.tile} does not pair {seed} with {winner}")
+            word = model.correct(record.s_sum, record.c_sum, grid)
+            if len(ends) == 2:
+                if ends[0][0] != ends[1][0]:
+                    raise AssertionError(f"triple frame: tile {window.tile} has the ends of {seed} in two rows")
+                loser = min(ends, key=lambda place: c_sums[place])
+                for wrong in (c_sums[loser], c_sums[loser] | record.c_sum):
+                    if model.correct(record.s_sum, wrong, grid) == word:
+                        return None
+                end = "left" if winner[1] < seed[1] else "right"
+                triples.add((winner[0] + 1, seed[1], end))
+            if record.c_sum >= BIT_19:
+                if model.correct(record.s_sum, record.c_sum - BIT_19, grid) == word:
+                    return None
+                rows.add((2 * (seed[0] // 2) + seed[1] // 2, winner[0] - seed[0] + 1))
+    return triples, rows
+
+
 def case_review(tiles):
     rng = random.Random(7707)
     cal = review_calibration()
     grid = random_grid(rng)
     stream = Stream(tiles)
     frames = review_frames(tiles) + weight_step_frames(rng, tiles, cal) + pairing_frames(tiles, cal)
-    frames += border_frames(rng, tiles, cal, grid)
+    frames += border_frames(rng, tiles, cal, grid) + triple_frames(tiles, cal, grid)
     for frame, thresholds in frames:
         stream.send(frame.words(), thresholds)
     return cal, grid, stream
