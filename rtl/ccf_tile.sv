@@ -184,16 +184,14 @@ module ccf_tile
   );
 
   // border exports
-  for (genvar index = 0; index < 4; index++) begin : g_border
-    assign north_seed[index] = seed_c[index];
-    assign north_sum[index] = sum_c[index];
-    assign south_seed[index] = seed_c[12 + index];
-    assign south_sum[index] = sum_c[12 + index];
-    assign west_seed[index] = seed_c[4 * index];
-    assign west_sum[index] = sum_c[4 * index];
-    assign east_seed[index] = seed_c[4 * index + 3];
-    assign east_sum[index] = sum_c[4 * index + 3];
-  end
+  assign north_seed = seed_c[3:0];
+  assign north_sum = sum_c[3:0];
+  assign south_seed = seed_c[15:12];
+  assign south_sum = sum_c[15:12];
+  assign west_seed = {seed_c[12], seed_c[8], seed_c[4], seed_c[0]};
+  assign west_sum = {sum_c[12], sum_c[8], sum_c[4], sum_c[0]};
+  assign east_seed = {seed_c[15], seed_c[11], seed_c[7], seed_c[3]};
+  assign east_sum = {sum_c[15], sum_c[11], sum_c[7], sum_c[3]};
 
   // The ring registers load in the cycle in which the tile row below holds its second-stage
   // values (the last row its own). The rows above and beside keep theirs until their next
@@ -225,29 +223,26 @@ module ccf_tile
     ring_east_sum_q <= ring_east_sum;
   end
 
-  // C region of 6 x 6 towers, own towers in rows and columns 1 to 4
-  for (genvar row = 0; row < 6; row++) begin : g_region_row
-    for (genvar col = 0; col < 6; col++) begin : g_region_col
-      localparam int TOWER = 6 * row + col;
+  // C region of 6 x 6 towers, 6 x row + column, own towers in rows and columns 1 to 4
+  // The region is written out rather than generated, because the top reads the tile as a black box and
+  // takes a generate scope's names for parameters of the instance.
+  assign region_seed = {
+    ring_south_seed_q,
+    ring_east_seed_q[3], seed_c[15:12], ring_west_seed_q[3],
+    ring_east_seed_q[2], seed_c[11:8], ring_west_seed_q[2],
+    ring_east_seed_q[1], seed_c[7:4], ring_west_seed_q[1],
+    ring_east_seed_q[0], seed_c[3:0], ring_west_seed_q[0],
+    ring_north_seed_q
+  };
 
-      if (row == 0) begin : g_north
-        assign region_seed[TOWER] = ring_north_seed_q[col];
-        assign region_sum[TOWER] = ring_north_sum_q[col];
-      end else if (row == 5) begin : g_south
-        assign region_seed[TOWER] = ring_south_seed_q[col];
-        assign region_sum[TOWER] = ring_south_sum_q[col];
-      end else if (col == 0) begin : g_west
-        assign region_seed[TOWER] = ring_west_seed_q[row - 1];
-        assign region_sum[TOWER] = ring_west_sum_q[row - 1];
-      end else if (col == 5) begin : g_east
-        assign region_seed[TOWER] = ring_east_seed_q[row - 1];
-        assign region_sum[TOWER] = ring_east_sum_q[row - 1];
-      end else begin : g_own
-        assign region_seed[TOWER] = seed_c[4 * (row - 1) + col - 1];
-        assign region_sum[TOWER] = sum_c[4 * (row - 1) + col - 1];
-      end
-    end
-  end
+  assign region_sum = {
+    ring_south_sum_q,
+    ring_east_sum_q[3], sum_c[15:12], ring_west_sum_q[3],
+    ring_east_sum_q[2], sum_c[11:8], ring_west_sum_q[2],
+    ring_east_sum_q[1], sum_c[7:4], ring_west_sum_q[1],
+    ring_east_sum_q[0], sum_c[3:0], ring_west_sum_q[0],
+    ring_north_sum_q
+  };
 
   // pairing
   ccf_tile_pair u_pair (
