@@ -614,7 +614,7 @@ collection, 8 of correction and 2 of output. The limit is 96 cycles.
 Floorplan
 ---------
 
-The tile is a square hard macro of 117.88 x 118.26 um with a core inset of
+The tile is a square hard macro of 117.83 x 118.26 um with a core inset of
 0.54 um on each side. The 229 pins of the broadcast, configuration, cluster,
 clock, reset and test ports lie on its south edge on M5, with ``clk`` at the
 middle, the broadcast lanes 0 and 1 and chain 0 to its west and lanes 2 and
@@ -631,14 +631,14 @@ only the tile's supply straps. Run T3 routed the tile at 57.6% core
 utilization with no global-route overflow (M2 53%, M3 57%, M4 23% and M5 15%
 of their capacity) and no marker after detailed routing.
 
-The top is a rectangle of 645.4 x 403.4 um (1.60:1). Its twelve tiles stand
+The top is a rectangle of 643.8 x 402.8 um (1.60:1). Its twelve tiles stand
 in three rows of four, 10 um apart, with the west strip (36 um) holding the
 input stage, the calibration and its eight 64x28 memories, and the east strip
 (15% of the die width) holding collection, correction, output and the four
 256x32 memories. The memories' pins are on their west edges, so each column
 faces west toward the logic it serves. The strip under the array (20 um)
 holds the register block and the AHB-Lite slave. The northeast keep-out of
-96.8 x 100.8 um (15% of the width by 25% of the height) has a placement
+96.6 x 100.7 um (15% of the width by 25% of the height) has a placement
 blockage and routing obstructions on M1 to M7. Input stream pins are on the
 west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
 and test ports on the south edge. Top signals route on M1 to M7, and M8 and
@@ -660,8 +660,8 @@ memories stand on a step of 2.16 um for the same reason.
      - ``ccf_tile``
      - ``ccf_top``
    * - die (um)
-     - 117.88 x 118.26
-     - 645.41 x 403.38
+     - 117.83 x 118.26
+     - 643.84 x 402.84
    * - core utilization after routing
      - not yet routed at this outline (57.6% in run T3 before the exchange)
      - not yet routed at this outline
@@ -1333,12 +1333,12 @@ their times are not taken as the flow's.
 Die outline at 58% tile utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's core is sized from its synthesized cell area, 7,083 um2 with the
+The tile's core is sized from its synthesized cell area, 7,077 um2 with the
 exchange between tiles, grown by 1.117 for scan, the clock tree and repair
 (the routed-to-synthesized ratio of the first routed tile, 6,639 against
 5,942 um2 before the exchange), at 58% utilization. This gives a core of
-13,641 um2, 116.80 um wide and 117.18 um tall (a whole number of row pairs),
-and a tile of 117.88 x 118.26 um with the 0.54 um inset. The top follows
+13,629 um2, 116.75 um wide and 117.18 um tall (a whole number of row pairs),
+and a tile of 117.83 x 118.26 um with the 0.54 um inset. The top follows
 from the floorplan rules (10 um channels, 36 um west strip, 20 um south
 strip, east strip of 15% of the width, 1.6:1) and the tile steps.
 
@@ -1347,23 +1347,23 @@ strip, east strip of 15% of the width, 1.6:1) and the tile steps.
 
    * - figure
      - before the exchange (run T4 floorplan)
-     - with the exchange (derived)
+     - with the exchange (CI floorplan of the top on the placed tile)
    * - tile (um)
      - 108.05 x 108.54
-     - 117.88 x 118.26
+     - 117.83 x 118.26
    * - tile pitch across, up (um)
      - 117.94, 118.26
      - 127.87, 127.44
    * - die (um)
      - 598.81 x 374.76 (1.598:1)
-     - 645.41 x 403.38 (1.600:1)
+     - 643.84 x 402.84 (1.598:1)
    * - die area (um2)
      - 224,410
-     - 260,345
+     - 259,365
 
 The die area goal for ``die_area_um2`` is 224,800 um2, the area derived
 before the exchange with one row pair of rounding in height. The outline with
-the exchange exceeds it by 15.8%, and the miss is listed with the open items.
+the exchange exceeds it by 15.4%, and the miss is listed with the open items.
 The routed tile of run T3 filled 57.6% of its core.
 
 RTL freeze

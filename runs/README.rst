@@ -624,6 +624,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 9,084 cells, 58% of a 124.74 um core
      - `Pairing over the whole window <s2_pairing_window.rst>`_
+   * - T11
+     - ``ccf_tile``
+     - the exchange with pairing by rows of three (commit 2775d16), floorplan to global route at six threads; stopped in detailed route with the working period
+     - +4.5 after the clock tree, -4.3 at global route
+     -
+     - +1.7 after the clock tree, +10.0 at global route
+     - 0
+     - not run
+     - 8,211 cells, 60% of a 116.80 um core after the clock tree
+     - `Pairing over the whole window <s2_pairing_window.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

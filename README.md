@@ -97,13 +97,13 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | 61 | bench, current RTL |
-| mutants caught (all, control) | 85%, 70% | current RTL: top 24 of 30 (open, tool:, see `signoff/pending`); before the exchange: tile 28 of 30, 19 of 20 (pass), top 25 of 30, 18 of 20 | CI of the current tree; F7, C5 |
+| mutants caught (all, control) | 85%, 70% | current RTL: tile 25 of 30, top 24 of 30 (both open, see `signoff/pending`); before the exchange: tile 28 of 30, 19 of 20 (pass), top 25 of 30, 18 of 20 | CI of the current tree; F7, C5 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, C5 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
-| outline | 1.6:1, at most 224,800 um2 | current RTL, derived: 645.41 x 403.38 um (1.600:1), 260,345 um2, over the goal (listed in `signoff/pending`); before the exchange between tiles 598.81 x 374.76 um, 224,410 um2 | S2 (derived), T8 floorplan |
+| outline | 1.6:1, at most 224,800 um2 | current RTL, CI floorplan on the placed tile: 643.84 x 402.84 um (1.598:1), 259,365 um2, over the goal (listed in `signoff/pending`); before the exchange between tiles 598.81 x 374.76 um, 224,410 um2 | CI, T8 floorplan |
 | keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C5, own check |
 | tile utilization | 58% | 57.45% after routing | T5, own check |
-| channels between tiles | at most 10 um | current RTL, derived: 9.99 um across, 9.18 um up; before the exchange 9.72 to 9.88 um | S2 (derived), T4 floorplan |
+| channels between tiles | at most 10 um | current RTL, CI floorplan: 9.18 to 9.61 um; before the exchange 9.72 to 9.88 um | CI, T4 floorplan |
 | SLVT share | at most 32% | tile 22.6%, top's own cells 16.9%, whole design 22.0% | C5, own check |
 | clock skew, top and tiles | 100 ps | 86.9 ps at SS, 83.8 ps at FF; port skew 36.0 ps against 47.05 | C5 (own check and sign-off) |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.88% VDD, 0.91% VSS | C2 (tile sign-off beside it), C5 |
