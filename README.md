@@ -38,7 +38,7 @@ through the exchange of border C seeds and C sums between neighbouring tiles
 36 towers); `s_axis_tready` is 0 while the input unit is in reset; and a
 write whose data phase a bus reset cuts has no effect. Each has a test in
 the testbench that fails on the RTL before the mend. The tile now
-synthesizes to 66,441 cells and 8,079 um2 (47,897 and 5,942 before), so its
+synthesizes to 57,980 cells and 7,083 um2 (47,897 and 5,942 before; run S2), so its
 outline at 58% utilization, and the die with it, grow past the die area goal
 of 224,800 um2, which was derived from the tile before the change.
 
