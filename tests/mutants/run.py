@@ -18,20 +18,16 @@ STOPPING = []
 
 # Each mutation is the sign-off mutant restated in the source: file, line, old text, new text.
 MUTANTS = {
-    # accept arm of frame_next never taken
-    "2": {
+    # accept arm of frame_next never taken; the arm at line 74 also drives mode and index, so the
+    # change is made at its one frame_next assignment
+    "3": {
         "change": [("rtl/ccf_input.sv", 77, "frame_next = !frame_q;", "frame_next = frame_q;")],
         "proofs": ["front_frame", "tile_bank"],
     },
     # emit stuck at 1 in the enable of the output register's clock gate
-    "8": {
+    "9": {
         "change": [("rtl/ccf_collect.sv", 275, "(emit && !stall_east)", "(1'b1 && !stall_east)")],
         "proofs": ["collect_output", "correct_idle"],
-    },
-    # stall term of the second seed and sum load stuck at 1
-    "12": {
-        "change": [("rtl/ccf_tile.sv", 98, "first_valid && !stall", "first_valid && 1'b1")],
-        "proofs": ["tile_second_load"],
     },
     # clock pin of tile 9's right halo gate, bank 1, window row 5, stuck at 1; the proof ties tile_id to 9
     "15": {
@@ -39,7 +35,8 @@ MUTANTS = {
                     ".clk     ((bank == 1 && row == 5) ? 1'b1 : clk),")],
         "proofs": ["capture_gate"],
     },
-    # bank bit of broadcast column 1 stuck at 1
+    # frame_q of broadcast column 1 stuck at 1, made where it is read because a change to the load at
+    # line 50 would hold 0 until the first beat
     "16": {
         "change": [("rtl/ccf_broadcast.sv", 56, "= frame_q;", "= (column == 1) ? 1'b1 : frame_q;")],
         "proofs": ["front_frame", "tile_bank"],
@@ -59,7 +56,7 @@ PROOFS = {
         "files": ["tile_rules.sv", "tile_bank.sv"],
         "engine": "smtbmc yices",
         "depth": 1,
-        "seconds": 3600,
+        "seconds": 5400,
         "shared": True,
     },
     "collect_output": {
@@ -72,11 +69,6 @@ PROOFS = {
         "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1800,
         "memories": ([f"u_{{copy}}.g_bank[{bank}].u_sram.u_ram" for bank in range(4)], "{copy}_ram_data", 32),
-    },
-    "tile_second_load": {
-        "files": ["tile_rules.sv", "tile_second_load.sv"],
-        "engine": "abc &get; &scorr; &put; pdr",
-        "seconds": 1800,
     },
     "capture_gate": {
         "files": ["capture_gate.sv"],
@@ -296,7 +288,7 @@ def build_model(name, proof, changes, folder):
         "write_rtlil units.il",
     ]
     (folder / "units.ys").write_text("\n".join(script) + "\n")
-    code = run_logged(["yosys", "-m", "slang", "-s", "units.ys"], folder / "units.log", folder, 600)
+    code = run_logged(["yosys", "-s", "units.ys"], folder / "units.log", folder, 600)
     if code != 0:
         raise SystemExit(f"{name}: reading the units failed, see {folder / 'units.log'}")
 

@@ -1,29 +1,53 @@
 module mutant_miter
   import ccf_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         stall,
-  input  logic         bcast_valid,
-  input  logic         gold_bcast_frame,
-  input  logic         gate_bcast_frame,
-  input  logic [5:0]   bcast_beat,
-  input  logic [127:0] bcast_data,
-  input  logic [15:0]  thr_s,
-  input  logic [15:0]  thr_c,
-  input  logic [3:0]   tile_id,
-  input  logic         clu_ready,
-  input  logic         scan_en,
-  input  logic [1:0]   scan_in
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  stall,
+  input  logic                  bcast_valid,
+  input  logic                  gold_bcast_frame,
+  input  logic                  gate_bcast_frame,
+  input  logic [5:0]            bcast_beat,
+  input  logic [127:0]          bcast_data,
+  input  logic [15:0]           thr_s,
+  input  logic [15:0]           thr_c,
+  input  logic [3:0]            tile_id,
+  input  logic                  clu_ready,
+  input  logic [5:0]            ring_north_seed,
+  input  logic [5:0][SUM_W-1:0] ring_north_sum,
+  input  logic [5:0]            ring_south_seed,
+  input  logic [5:0][SUM_W-1:0] ring_south_sum,
+  input  logic [3:0]            ring_west_seed,
+  input  logic [3:0][SUM_W-1:0] ring_west_sum,
+  input  logic [3:0]            ring_east_seed,
+  input  logic [3:0][SUM_W-1:0] ring_east_sum,
+  input  logic                  scan_en,
+  input  logic [1:0]            scan_in
 );
 
-  logic                gold_valid;
-  logic [RECORD_W-1:0] gold_data;
-  logic [1:0]          gold_scan_out;
-  logic                gate_valid;
-  logic [RECORD_W-1:0] gate_data;
-  logic [1:0]          gate_scan_out;
-  logic                rst_n_q;
+  logic                  gold_valid;
+  logic [RECORD_W-1:0]   gold_data;
+  logic [1:0]            gold_scan_out;
+  logic [3:0]            gold_north_seed;
+  logic [3:0][SUM_W-1:0] gold_north_sum;
+  logic [3:0]            gold_south_seed;
+  logic [3:0][SUM_W-1:0] gold_south_sum;
+  logic [3:0]            gold_west_seed;
+  logic [3:0][SUM_W-1:0] gold_west_sum;
+  logic [3:0]            gold_east_seed;
+  logic [3:0][SUM_W-1:0] gold_east_sum;
+  logic                  gate_valid;
+  logic [RECORD_W-1:0]   gate_data;
+  logic [1:0]            gate_scan_out;
+  logic [3:0]            gate_north_seed;
+  logic [3:0][SUM_W-1:0] gate_north_sum;
+  logic [3:0]            gate_south_seed;
+  logic [3:0][SUM_W-1:0] gate_south_sum;
+  logic [3:0]            gate_west_seed;
+  logic [3:0][SUM_W-1:0] gate_west_sum;
+  logic [3:0]            gate_east_seed;
+  logic [3:0][SUM_W-1:0] gate_east_sum;
+  logic                  rst_n_q;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -31,55 +55,87 @@ module mutant_miter
 
   // the two copies see the same beats with bank bits of their own
   tile_rules u_rules (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .capture_rst_n (rst_n_q),
-    .stall         (stall),
-    .valid         (bcast_valid),
-    .beat          (bcast_beat),
-    .frame         ({gate_bcast_frame, gold_bcast_frame}),
-    .tile_id       (tile_id),
-    .scan_en       (scan_en)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .capture_rst_n   (rst_n_q),
+    .stall           (stall),
+    .valid           (bcast_valid),
+    .beat            (bcast_beat),
+    .frame           ({gate_bcast_frame, gold_bcast_frame}),
+    .tile_id         (tile_id),
+    .scan_en         (scan_en)
   );
 
   ccf_tile u_gold (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .bcast_valid (bcast_valid),
-    .bcast_frame (gold_bcast_frame),
-    .bcast_beat  (bcast_beat),
-    .bcast_data  (bcast_data),
-    .thr_s       (thr_s),
-    .thr_c       (thr_c),
-    .tile_id     (tile_id),
-    .stall       (stall),
-    .clu_valid   (gold_valid),
-    .clu_ready   (clu_ready),
-    .clu_data    (gold_data),
-    .scan_en     (scan_en),
-    .test_mode   (1'b0),
-    .scan_in     (scan_in),
-    .scan_out    (gold_scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bcast_valid     (bcast_valid),
+    .bcast_frame     (gold_bcast_frame),
+    .bcast_beat      (bcast_beat),
+    .bcast_data      (bcast_data),
+    .thr_s           (thr_s),
+    .thr_c           (thr_c),
+    .tile_id         (tile_id),
+    .stall           (stall),
+    .clu_valid       (gold_valid),
+    .clu_ready       (clu_ready),
+    .clu_data        (gold_data),
+    .north_seed      (gold_north_seed),
+    .north_sum       (gold_north_sum),
+    .south_seed      (gold_south_seed),
+    .south_sum       (gold_south_sum),
+    .west_seed       (gold_west_seed),
+    .west_sum        (gold_west_sum),
+    .east_seed       (gold_east_seed),
+    .east_sum        (gold_east_sum),
+    .ring_north_seed (ring_north_seed),
+    .ring_north_sum  (ring_north_sum),
+    .ring_south_seed (ring_south_seed),
+    .ring_south_sum  (ring_south_sum),
+    .ring_west_seed  (ring_west_seed),
+    .ring_west_sum   (ring_west_sum),
+    .ring_east_seed  (ring_east_seed),
+    .ring_east_sum   (ring_east_sum),
+    .scan_en         (scan_en),
+    .test_mode       (1'b0),
+    .scan_in         (scan_in),
+    .scan_out        (gold_scan_out)
   );
 
   ccf_tile_gate u_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .bcast_valid (bcast_valid),
-    .bcast_frame (gate_bcast_frame),
-    .bcast_beat  (bcast_beat),
-    .bcast_data  (bcast_data),
-    .thr_s       (thr_s),
-    .thr_c       (thr_c),
-    .tile_id     (tile_id),
-    .stall       (stall),
-    .clu_valid   (gate_valid),
-    .clu_ready   (clu_ready),
-    .clu_data    (gate_data),
-    .scan_en     (scan_en),
-    .test_mode   (1'b0),
-    .scan_in     (scan_in),
-    .scan_out    (gate_scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bcast_valid     (bcast_valid),
+    .bcast_frame     (gate_bcast_frame),
+    .bcast_beat      (bcast_beat),
+    .bcast_data      (bcast_data),
+    .thr_s           (thr_s),
+    .thr_c           (thr_c),
+    .tile_id         (tile_id),
+    .stall           (stall),
+    .clu_valid       (gate_valid),
+    .clu_ready       (clu_ready),
+    .clu_data        (gate_data),
+    .north_seed      (gate_north_seed),
+    .north_sum       (gate_north_sum),
+    .south_seed      (gate_south_seed),
+    .south_sum       (gate_south_sum),
+    .west_seed       (gate_west_seed),
+    .west_sum        (gate_west_sum),
+    .east_seed       (gate_east_seed),
+    .east_sum        (gate_east_sum),
+    .ring_north_seed (ring_north_seed),
+    .ring_north_sum  (ring_north_sum),
+    .ring_south_seed (ring_south_seed),
+    .ring_south_sum  (ring_south_sum),
+    .ring_west_seed  (ring_west_seed),
+    .ring_west_sum   (ring_west_sum),
+    .ring_east_seed  (ring_east_seed),
+    .ring_east_sum   (ring_east_sum),
+    .scan_en         (scan_en),
+    .test_mode       (1'b0),
+    .scan_in         (scan_in),
+    .scan_out        (gate_scan_out)
   );
 
   // every output in every cycle
@@ -87,6 +143,14 @@ module mutant_miter
     assert (gold_valid == gate_valid);
     assert (gold_data == gate_data);
     assert (gold_scan_out == gate_scan_out);
+    assert (gold_north_seed == gate_north_seed);
+    assert (gold_north_sum == gate_north_sum);
+    assert (gold_south_seed == gate_south_seed);
+    assert (gold_south_sum == gate_south_sum);
+    assert (gold_west_seed == gate_west_seed);
+    assert (gold_west_sum == gate_west_sum);
+    assert (gold_east_seed == gate_east_seed);
+    assert (gold_east_sum == gate_east_sum);
   end
 
   // Helper invariants for induction. The input registers match but for the bank bit, each tower of
@@ -181,7 +245,21 @@ module mutant_miter
     assert (u_gold.rst_n_q == rst_n_q);
     assert (u_gate.rst_n_q == rst_n_q);
     assert (u_gold.first_valid == u_gate.first_valid);
-    assert (u_gold.second_valid == u_gate.second_valid);
+    assert (u_gold.bcast_valid_q == u_gate.bcast_valid_q);
+    assert (u_gold.bcast_beat_q == u_gate.bcast_beat_q);
+    assert (u_gold.tile_row_q == u_gate.tile_row_q);
+    assert (u_gold.ring_go == u_gate.ring_go);
+    assert (u_gold.ring_first_valid == u_gate.ring_first_valid);
+    assert (u_gold.ring_second_valid == u_gate.ring_second_valid);
+    assert (u_gold.pair_valid == u_gate.pair_valid);
+    assert (u_gold.ring_north_seed_q == u_gate.ring_north_seed_q);
+    assert (u_gold.ring_north_sum_q == u_gate.ring_north_sum_q);
+    assert (u_gold.ring_south_seed_q == u_gate.ring_south_seed_q);
+    assert (u_gold.ring_south_sum_q == u_gate.ring_south_sum_q);
+    assert (u_gold.ring_west_seed_q == u_gate.ring_west_seed_q);
+    assert (u_gold.ring_west_sum_q == u_gate.ring_west_sum_q);
+    assert (u_gold.ring_east_seed_q == u_gate.ring_east_seed_q);
+    assert (u_gold.ring_east_sum_q == u_gate.ring_east_sum_q);
     assert (u_gold.u_seed_s.seed_first == u_gate.u_seed_s.seed_first);
     assert (u_gold.u_seed_c.seed_first == u_gate.u_seed_c.seed_first);
     assert (u_gold.u_sum_s.row_sum == u_gate.u_sum_s.row_sum);
