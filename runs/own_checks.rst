@@ -86,11 +86,18 @@ Each check that the project writes was run once on a bad input and failed.
        netlist folder
      - both arcs reported outside their tolerance, and exit 1 in each case
    * - surviving mutants (``tests/mutants/run.py``)
-     - mutation 8's proof against a change that is not equivalent
-       (``row_q != 2'(LAST_ROW)`` at ``rtl/ccf_collect.sv:73``), and each
-       other proof against a caught mutant or a changed window
-     - ``8 collect_output FAIL``, ``MUTANT PROOFS FAIL`` and exit 1
-       (``clu_ready`` differs at step 2); the other proofs fail in 9 to 196 s
+     - on the current RTL, the front-frame proof of mutant 16 against a flipped
+       data bit of broadcast column 1 (``rtl/ccf_broadcast.sv:52``), and the
+       tile-bank proof of mutant 3 against a flipped north C sum bit
+       (``rtl/ccf_tile.sv:188``); before the exchange between tiles, mutation
+       8's proof against ``row_q != 2'(LAST_ROW)`` at
+       ``rtl/ccf_collect.sv:73``, and each other proof against a caught
+       mutant or a changed window
+     - ``16 front_frame FAIL`` in 15 s (``gold_data == gate_data`` fails at
+       step 8) and ``3 tile_bank FAIL`` in 11 s (``gold_north_sum ==
+       gate_north_sum`` in the base case), each with ``MUTANT PROOFS FAIL``
+       and exit 1; before the exchange ``8 collect_output FAIL`` (``clu_ready``
+       differs at step 2) and the other proofs in 9 to 196 s
    * - sign-off figures (``tests/signoff_csv.py``)
      - a report without figures
      - ``has no setup_slack_ns, hold_slack_ns, die_area_um2`` and exit 1

@@ -169,6 +169,6 @@ routing took 7 to 17% less time than at 8 (run C6).
 | clock skew | `make check-skew-slow check-skew-fast` | spread of `clk` latency over every register of the top and the tiles, at most 100 ps | pass on the top of C5: 86.9 ps at SS, 83.8 ps at FF |
 | Liberty views against the layout | `make check-views-tile check-views-top` | each view's setup, hold, clock-to-output and clock tree arcs against the level's own timing at SS, TT and FF | pass at SS, TT and FF on the tile and the top of run C5; margins beyond the views at SS: tile 20.1 ps, top 50.2 ps on an input's setup |
 | power by unit | `make power-units` | sign-off's per-instance power summed by unit, every instance in a unit and the sum equal to sign-off's total | pass on the tile of runs W1 and W3, on the top of C2 at SS (run W4) and on the top of C3 at TT (run F17), each with the tile's folder of its corner |
-| surviving mutants | `make check-mutants` | equivalence of the top's mutants 2, 8, 12, 15 and 16 on the units that hold them, under the specification's input rules | pass in run C5's clone, 31 minutes on two threads, for the survivors of the RTL before the exchange between tiles; not run on the current RTL, whose survivors it does not yet name |
+| surviving mutants | `make check-mutants` | equivalence of the top's mutants 3, 9, 15 and 16 on the units that hold them, under the specification's input rules | pass on the current RTL, 40 minutes on three threads (tile-bank proof 2,417 s, shared by 3 and 16); survivors 24 and 25 are argued in `signoff/pending`, not proved |
 
 Each was seen to fail once on a bad input (runs record, Own checks).
