@@ -271,7 +271,11 @@ report_worst_slack -min
 
 # timing repair at both corners
 repair_timing -setup -skip_pin_swap -repair_tns 100
+# The kit's HB delay cells fall under the platform's xp bar. Freed for hold repair alone they halved the
+# hold buffers that the neighbour inputs' early arrival needs (run T12), and no other repair may take them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

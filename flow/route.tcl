@@ -33,7 +33,9 @@ detailed_placement
 global_route -end_incremental {*}$allow_args
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$allow_args -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
