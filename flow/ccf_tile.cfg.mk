@@ -35,3 +35,7 @@ export CLOCK_LAYERS := M4-M5
 # Hold inside a tile reads a few ps worse in flat timing than alone, so the tile keeps a margin.
 export HOLD_MARGIN := 10
 export ROUTE_ADJUSTMENT := 0.3
+# Global route read setup 16 ps better and the worst slews up to 17% lower than the extraction of the routed
+# tile of run C11, so the repair at global route keeps margins of that size.
+export ROUTE_SETUP_MARGIN := 20
+export ROUTE_SLEW_MARGIN := 20

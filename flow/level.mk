@@ -143,7 +143,7 @@ $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
 
 # routing, antennas and filler
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH) \
-  $(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION)
+  $(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION) $(if $(ROUTE_SETUP_MARGIN),ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN)
 ROUTE_SCRIPT ?= flow/route.tcl
 # A level with a detail script routes globally in one session and repairs and routes in detail in another.
 $(BUILD)/8_route/inputs.sha: $(BUILD)/7_cts/$(DESIGN).odb $(SDC_FILE) $(ROUTE_SCRIPT) $(ROUTE_DETAIL_SCRIPT) flow/load.tcl \

@@ -27,12 +27,18 @@ set repair_args {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
   set repair_args [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
 }
+# A level may repair slew and setup at global route with margins, where that estimate reads better than the
+# extraction of the routed result.
+if {[info exists ::env(ROUTE_SLEW_MARGIN)]} {
+  lappend repair_args -slew_margin $::env(ROUTE_SLEW_MARGIN)
+}
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 repair_design {*}$repair_args
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$allow_args
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
