@@ -39,3 +39,13 @@ export ROUTE_ADJUSTMENT := 0.3
 # tile of run C11, so the repair at global route keeps margins of that size.
 export ROUTE_SETUP_MARGIN := 20
 export ROUTE_SLEW_MARGIN := 20
+
+# post-route repair on the extraction of the routed tile, in one round that routes again only the nets that
+# it changes: setup by sizing, then slew, capacitance and hold, each with a margin
+export ECO_SCRIPT := flow/eco.tcl
+export ECO_ROUNDS := 1
+export ECO_ROUND1_KEEP_WIRES := 1
+export ECO_SETUP_MARGIN := 10
+export ECO_HOLD_MARGIN := 10
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN := 10

@@ -14,9 +14,11 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 BUILD := build/$(LEVEL)
 
-# the routed database that extraction, the views and sign-off read: the post-route repair's third round
-# where the level has a repair
-ROUTED_DB := $(if $(ECO_SCRIPT),$(BUILD)/8_eco3/$(DESIGN).odb,$(BUILD)/8_route/$(DESIGN).odb)
+# the routed database that extraction, the views and sign-off read: the post-route repair's last round
+# where the level has a repair, the first of one round or the third of three
+ECO_ROUNDS ?= 3
+ECO_LAST := $(if $(filter 1,$(ECO_ROUNDS)),$(BUILD)/8_eco/round1/$(DESIGN).odb,$(BUILD)/8_eco3/$(DESIGN).odb)
+ROUTED_DB := $(if $(ECO_SCRIPT),$(ECO_LAST),$(BUILD)/8_route/$(DESIGN).odb)
 
 # kit views
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
@@ -161,7 +163,8 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 # router's patches, which the repair's database keeps where nets keep their wires. The first round counts
 # the macro clock trees again and repairs, and every signal net is routed again; the second round, on the
 # first one's extraction, splits long wires on the remaining critical paths with a smaller patch, whose
-# unchanged nets keep their wires. Each round ends with flow/eco_route.tcl, whose router runs in a session of
+# unchanged nets keep their wires. A level with ECO_ROUNDS 1 stops after the first round, and with
+# ECO_ROUND1_KEEP_WIRES set its first round routes only the nets that the patch changed. Each round ends with flow/eco_route.tcl, whose router runs in a session of
 # its own; a DRT-1231 stop (status 3) starts it again on the database that the stopped run wrote. The first
 # round has a target of its own, so that a build stopped in the second round resumes there.
 # $(call eco_route,patch database,stage folder,keep wires)
@@ -173,7 +176,8 @@ define eco_route
 	done; test $$status -eq 0
 endef
 
-ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
+ECO_ROUND1_KEEP_WIRES ?= 0
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUND1_KEEP_WIRES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CLOCKS \
   ECO_SPLIT_LENGTH ECO_FINAL_HOLD_MARGIN ECO_PORT_REGISTERS ECO_PORT_SKEW
 $(BUILD)/8_eco/inputs.sha: $(BUILD)/8_route/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPT) flow/eco_route.tcl flow/final.tcl \
   flow/load.tcl flow/macro_clock.tcl flow/port_registers.tcl $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) FORCE
@@ -186,10 +190,10 @@ $(BUILD)/8_eco/round1/$(DESIGN).odb: $(BUILD)/8_eco/inputs.sha
 	STAGE_DIR=$(BUILD)/8_eco/extract INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(BUILD)/8_eco/extract/final.log
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/8_route/$(DESIGN).odb INPUT_SPEF=$(BUILD)/8_eco/extract/$(DESIGN).spef \
-	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_KEEP_WIRES=0 ECO_SPLIT_LENGTH= $(ECO_ENV) \
+	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_KEEP_WIRES=$(ECO_ROUND1_KEEP_WIRES) ECO_SPLIT_LENGTH= $(ECO_ENV) \
 	  ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
-	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),0)
+	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),$(ECO_ROUND1_KEEP_WIRES))
 
 $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/round1/$(DESIGN).odb
 	mkdir -p $(@D)/extract1

@@ -634,6 +634,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 8,211 cells, 60% of a 116.80 um core after the clock tree
      - `Pairing over the whole window <s2_pairing_window.rst>`_
+   * - C11
+     - ``ccf_tile``
+     - the exchange (commit 07445d0), clean build to sign-off at eight threads; the top stopped in its clock tree stage
+     - -21.5 extracted, -21.472 in sign-off (setup, func, SS)
+     - -117.3 extracted, -139.8 in sign-off
+     - +4.6 extracted; sign-off's hold passed
+     - 0
+     - 0 router markers; sign-off's drc not read
+     - 8,183, 60%
+     - `Clean build for release with the tile exchange <c11_release_build.rst>`_
+   * - T12
+     - ``ccf_tile``
+     - the clock tree stage on C11's placed tile with HB cells freed for hold repair, four threads
+     - +12.7 after the clock tree
+     -
+     - +7.7 at FF
+     - not run
+     - not run
+     - 8,031, 59%, 3,688 hold buffers
+     - `Clean build for release with the tile exchange <c11_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

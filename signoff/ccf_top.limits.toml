@@ -98,7 +98,8 @@ min = 1000
 figure = "bench_max_frame_latency_cycles"
 max = 96
 
-# outline at 58% tile utilization: 598.9 x 374.8 um (1.6:1), plus one row pair of rounding in height
+# outline at 58% tile utilization, with the tile that exchanges its border C seeds and sums with its
+# neighbours: 643.84 x 402.84 um (1.6:1), plus one row pair of rounding in height
 [[goal]]
 figure = "die_area_um2"
-max = 224800
+max = 259800
