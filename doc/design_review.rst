@@ -604,14 +604,16 @@ Findings
    * - N6
      - With 16 tiles and an early ``s_axis_tlast`` at index 0, tile rows 2
        and 3 are ready 16 cycles after the inserted beat 63, and their
-       empty records reach the final collector 8 cycles later: the last
-       word leaves 99 cycles after the early beat (98 at index 1, 97 at
-       index 2).
+       empty records reach the final collector 8 cycles later. By the
+       plan's count the last word leaves 99 cycles after the early beat
+       (98 at index 1, 97 at index 2), above the limit of 96.
      - minor
-     - None in the structure. The design is built with 12 tiles, where the
-       same case takes 83 cycles by the plan's count; the specification's
-       Parameters table states the limit at 16 tiles.
-     - ``test=framing`` (early ``s_axis_tlast``) with 12 tiles.
+     - None needed. Measured at the ports with 16 tiles, the last word
+       leaves at most 95 cycles after the early beat at index 0 (92 to 94
+       at indices 1 to 3), within the limit. With 12 tiles the same frames
+       take at most 79 cycles.
+     - Run B2, ``test=framing`` with frames ended at index 0 to 3, with
+       16 and with 12 tiles.
    * - N7
      - A neighbour value runs from one tile's register to the next tile's
        across a 10 um channel, with no logic. Two tile clock trees that stand

@@ -25,8 +25,7 @@ Parameters
      - meaning
    * - ``N_TILES``
      - 12
-     - tiles, in rows of four (12 or 16; with 16 an early ``s_axis_tlast``
-       at index 0 to 2 exceeds the latency limit by up to 3 cycles)
+     - tiles, in rows of four (12 or 16)
    * - tower rows
      - ``N_TILES``
      - a frame has ``N_TILES`` rows of 16 towers (12)
@@ -605,11 +604,15 @@ After global placement of run T4 the core flops fall into four regions.
 Latency
 -------
 
-From the acceptance of a frame's last beat (for a frame ended by an early
-``s_axis_tlast``, from that beat) to the transfer of its last word,
-without backpressure, the planned latency is about 64 cycles: 9 to the tile
-bank, 7 in the tile, up to 36 for the last tile row's records, 2 of
-collection, 8 of correction and 2 of output. The limit is 96 cycles.
+Latency is counted from the acceptance of a frame's last beat (for a frame
+ended by an early ``s_axis_tlast``, from that beat) to the transfer of its
+last word, without backpressure. The limit is 96 cycles. For a frame whose
+beats all arrive, the plan gives about 64 cycles: 9 to the tile bank, 7 in
+the tile, up to 36 for the last tile row's records, 2 of collection, 8 of
+correction and 2 of output. A frame ended early also waits for the zero
+beats that complete it, one cycle each, so the latency falls by one cycle
+for each index of the early beat. Run B2 measured 61 cycles for full frames
+and at most 79 for frames ended early (index 0), or 95 with 16 tiles.
 
 Floorplan
 ---------

@@ -654,6 +654,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 8,031, 59%, 3,688 hold buffers
      - `Clean build for release with the tile exchange <c11_release_build.rst>`_
+   * - B2
+     - ``ccf_top``
+     - RTL bench (2a55046), frames ended early with 12 and with 16 tiles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Latency of frames ended early <b2_early_latency.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

@@ -96,7 +96,7 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | hold at FF | WNS >= 0 | tile +6.5 ps; top +15.4 ps; flat +6.5 ps | F7, C5 |
 | scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
-| frame latency without backpressure | at most 96 cycles | 61 | bench, current RTL |
+| frame latency without backpressure | at most 96 cycles | full frames 61 (B2); frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2) | B2, bench on the current RTL |
 | mutants caught (all, control) | 85%, 70% | current RTL: tile 25 of 30, top 24 of 30 (both open, see `signoff/pending`); before the exchange: tile 28 of 30, 19 of 20 (pass), top 25 of 30, 18 of 20 | CI of the current tree; F7, C5 |
 | coverage of lines and branches | 90% | tile 100%, 100%; top 100%, 100% | F7, C5 |
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
