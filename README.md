@@ -138,7 +138,8 @@ check under a minute.
 The flow runs one level's stages with `make ccf_tile-STAGE` or
 `make ccf_top-STAGE` (synth, floorplan, pdn, global, place, cts, route,
 eco, final, gds, views, handoff). The eco stage, the post-route repair, runs
-at the top only. Each stage saves a database under
+in one round at the tile, where only the nets that it changes are routed
+again, and in three rounds at the top. Each stage saves a database under
 `build/LEVEL/` and reruns only when the content of its inputs changes. The
 top reads the routed tile's views. `make handoff` builds the GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
