@@ -664,9 +664,29 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - not run
      - `Latency of frames ended early <b2_early_latency.rst>`_
+   * - C12
+     - ``ccf_tile``
+     - margins at global route and the post-route repair (commits 0ae7c71, 2a55046), clean build to sign-off at eight threads
+     - +22.1 extracted, +22.133 in sign-off
+     - 0
+     - +9.5 extracted, +9.453 in sign-off
+     - 0
+     - 0 router markers; sign-off's drc passed
+     - 8,058, 59%
+     - `Tile build with margins at global route and a post-route repair <c12_tile_build.rst>`_
+   * - C12
+     - ``ccf_top``
+     - on C12's tile, at eight threads beside the tile's sign-off; stopped with GRT-0228 in the repair after global route
+     - -284.3 after the clock tree (scan_en paths), -225.0 at global route
+     -
+     - +18.4 after the clock tree
+     - 4,741 (4,544 on M6)
+     - not run
+     - 178,447 after the clock tree, with the tiles
+     - `Tile build with margins at global route and a post-route repair <c12_tile_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
-routed tile of run T5.
+routed tile of run C12.

@@ -1,20 +1,20 @@
 name,figure,value
-ccf_tile,bench_frame_latency_cycles,44
+ccf_tile,bench_frame_latency_cycles,61
 ccf_tile,bench_input_beats_per_kcycle,1000
 ccf_tile,bench_stream_end_ns,38014
 ccf_tile,bench_stream_start_ns,32234
-ccf_tile,cell_area_um2,6557.57
-ccf_tile,core_area_um2,11495.4
-ccf_tile,die_area_um2,11728.2
+ccf_tile,cell_area_um2,8007.32
+ccf_tile,core_area_um2,13680.5
+ccf_tile,die_area_um2,13934.3
 ccf_tile,excepted_endpoints,0
 ccf_tile,exceptions,4
-ccf_tile,hold_slack_ns,0.006546
+ccf_tile,hold_slack_ns,0.009453
 ccf_tile,period_ns,0.941
-ccf_tile,power_mw,3.05942
-ccf_tile,setup_slack_ns,0.032576
-ccf_tile,synth_cells,47897
-ccf_tile,timed_endpoints,17562
-ccf_tile,wire_length_um,267645
+ccf_tile,power_mw,3.37303
+ccf_tile,setup_slack_ns,0.022133
+ccf_tile,synth_cells,57556
+ccf_tile,timed_endpoints,19964
+ccf_tile,wire_length_um,360700
 ccf_top,bench_frame_latency_cycles,44
 ccf_top,bench_input_beats_per_kcycle,1000
 ccf_top,bench_stream_end_ns,38014

@@ -29,18 +29,31 @@ empty keep-out in the northeast corner.
 The design is not signed off, and release 1.0 is not declared: `make
 signoff` has not yet passed as one command from an empty build folder.
 
-The RTL has changed since every layout below was built, so no layout of the
-current design exists yet and the figures of runs C1 to C9, T and F describe
-the design before these changes. Three faults were mended at the ports of
-`ccf_top`: an S seed on a tile border is now paired over its whole window,
-through the exchange of border C seeds and C sums between neighbouring tiles
-(new tile ports on all four edges, a ring register stage, and pairing over
-36 towers); `s_axis_tready` is 0 while the input unit is in reset; and a
-write whose data phase a bus reset cuts has no effect. Each has a test in
-the testbench that fails on the RTL before the mend. The tile now
-synthesizes to 57,980 cells and 7,083 um2 (47,897 and 5,942 before; run S2), so its
-outline at 58% utilization grows, and the die with it: the die area goal is
-259,800 um2 for that outline (224,800 um2 before the change).
+Three faults were mended at the ports of `ccf_top`: an S seed on a tile
+border is now paired over its whole window, through the exchange of border C
+seeds and C sums between neighbouring tiles (new tile ports on all four
+edges, a ring register stage, and pairing over 36 towers); `s_axis_tready`
+is 0 while the input unit is in reset; and a write whose data phase a bus
+reset cuts has no effect. Each has a test in the testbench that fails on the
+RTL before the mend. The tile now synthesizes to 57,980 cells and 7,083 um2
+(47,897 and 5,942 before; run S2), so its outline at 58% utilization grows,
+and the die with it: the die area goal is 259,800 um2 for that outline
+(224,800 um2 before the change).
+
+The tile of the current RTL is built and routed (run C12, from an empty
+build folder). Its repair at global route keeps margins of 20 ps and 20%,
+and a post-route repair round on its extraction sizes for setup and repairs
+slew and hold. Its sign-off passes every group but `record`, whose figures
+were those of the tile before the exchange and were then rewritten from this
+run, and `mutants`, open on its row in `signoff/pending` (25 of 30): setup
++22.1 ps at SS, hold +9.5 ps at FF, DRC, LVS, IR and slew clean. Run C11
+before it failed setup by 21.5 ps and slew on 38 to 53 pins.
+
+No top of the current RTL has been routed. The top of run C12, built on
+that tile, stopped in the repair after global route (GRT-0228), with
+global-route overflow on M2 to M7, most of it (4,544) on M6 over the tiles.
+The top's figures below, of runs C1 to C9, T and F, describe the design
+before the exchange.
 
 Run C9, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
 empty build folder at commit 0383fbf, ran over two working periods; the
@@ -66,7 +79,7 @@ C9 the retry in the same session kept 284 markers, and the third round's own
 session cleared them); and the second round splitting only wires above
 151 um (2326cdc).
 
-The tile is implemented at the specification's 58% utilization (108.05 x
+Before the exchange, the tile was implemented at the specification's 58% utilization (108.05 x
 108.54 um, signals on M2 to M5) and passes every sign-off check (`SIGNOFF
 PASS`, the record included), in run F7, in run C1, and in run C4, which
 built it from an empty build folder and signed it off at commit 84d868e.
@@ -92,8 +105,8 @@ in func mode at SS, flat hold +6.5 ps at FF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +32.6 ps; top +20.4 ps; flat +10.9 ps (own check) | F7, C5 |
-| hold at FF | WNS >= 0 | tile +6.5 ps; top +15.4 ps; flat +6.5 ps | F7, C5 |
+| core clock at SS, setup | 941 ps, WNS >= 0 | current RTL: tile +22.1 ps; before the exchange: tile +32.6 ps, top +20.4 ps, flat +10.9 ps (own check) | C12; F7, C5 |
+| hold at FF | WNS >= 0 | current RTL: tile +9.5 ps; before the exchange: tile +6.5 ps, top +15.4 ps, flat +6.5 ps | C12; F7, C5 |
 | scan shift mode (100 MHz) | setup and hold met | tile +5,478 ps setup, +6.5 ps hold; top +469.1 ps setup, +15.4 ps hold | F7, C5 |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 | bench, `test=workload` |
 | frame latency without backpressure | at most 96 cycles | full frames 61 (B2); frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2) | B2, bench on the current RTL |
@@ -102,12 +115,12 @@ in func mode at SS, flat hold +6.5 ps at FF.
 | tiles (`N_TILES`) | 12 to 16, nearest 404,000 cells | 12, about 687,000 cells placed in all | S1, own check |
 | outline | 1.6:1, at most 259,800 um2 | current RTL, CI floorplan on the placed tile: 643.84 x 402.84 um (1.598:1), 259,365 um2; before the exchange between tiles 598.81 x 374.76 um, 224,410 um2 | CI, T8 floorplan |
 | keep-out | 15% W x 25% H, no cell or signal wire | 89.8 x 93.7 um, no cell and no signal wire, via or pin | C5, own check |
-| tile utilization | 58% | 57.45% after routing | T5, own check |
+| tile utilization | 58% | current RTL: 58.9% after routing (8,058 of 13,681 um2, flow report; own check not run); before the exchange 57.45% | C12; T5, own check |
 | channels between tiles | at most 10 um | current RTL, CI floorplan: 9.18 to 9.61 um; before the exchange 9.72 to 9.88 um | CI, T4 floorplan |
 | SLVT share | at most 32% | tile 22.6%, top's own cells 16.9%, whole design 22.0% | C5, own check |
 | clock skew, top and tiles | 100 ps | 86.9 ps at SS, 83.8 ps at FF; port skew 36.0 ps against 47.05 | C5 (own check and sign-off) |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.24% VDD, 0.26% VSS; top 0.88% VDD, 0.91% VSS | C2 (tile sign-off beside it), C5 |
-| power over the workload's stream | reported | TT: tile 3.06 mW, top 132.55 mW (C5); SS: tile 3.56 mW (W6, on C4's tile), top 132.24 mW (top of C2), each tile at its figure | W1, C5, W6, W4 |
+| power over the workload's stream | reported | current RTL, TT: tile 3.37 mW (C12). Before the exchange, TT: tile 3.06 mW, top 132.55 mW (C5); SS: tile 3.56 mW (W6, on C4's tile), top 132.24 mW (top of C2), each tile at its figure | C12; W1, C5, W6, W4 |
 | DRC, LVS | no error beyond a stock block's | tile clean; top clean (DRC on 456 windows, LVS by trace, no router marker) | F7, C5 |
 
 The runs are recorded in `runs/`, with the commit of each figure. What is
