@@ -26,7 +26,11 @@ Outcome: the tile passes every sign-off group but two. ``slack``,
 failed because ``runs/signoff.csv`` held the figures of the tile before
 the exchange between tiles, and ``mutants`` stays open on its row in
 ``signoff/pending`` (25 of 30). The figures were then written to
-``runs/signoff.csv`` by ``tests/signoff_csv.py``.
+``runs/signoff.csv`` by ``tests/signoff_csv.py``, and a second sign-off on
+the same build, ``signoff run signoff/ccf_tile.toml -j 12 --out
+build/signoff/ccf_tile_r2`` (01:58 to 02:33), gave ``SIGNOFF OPEN ccf_tile
+(not signed off): 26 passed; open: mutants``, the record's 18 items
+passing.
 
 .. list-table:: Stages of run C12
    :header-rows: 1

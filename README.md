@@ -43,10 +43,12 @@ and the die with it: the die area goal is 259,800 um2 for that outline
 The tile of the current RTL is built and routed (run C12, from an empty
 build folder). Its repair at global route keeps margins of 20 ps and 20%,
 and a post-route repair round on its extraction sizes for setup and repairs
-slew and hold. Its sign-off passes every group but `record`, whose figures
-were those of the tile before the exchange and were then rewritten from this
-run, and `mutants`, open on its row in `signoff/pending` (25 of 30): setup
-+22.1 ps at SS, hold +9.5 ps at FF, DRC, LVS, IR and slew clean. Run C11
+slew and hold. Its sign-off gives `SIGNOFF OPEN ccf_tile (not signed off): 26
+passed; open: mutants`, the mutants open on their row in `signoff/pending`
+(25 of 30): setup +22.1 ps at SS, hold +9.5 ps at FF, DRC, LVS, IR, slew
+and the record of `runs/signoff.csv` clean (the record was rewritten from
+this run's first sign-off, which failed it on the figures of the tile
+before the exchange). Run C11
 before it failed setup by 21.5 ps and slew on 38 to 53 pins.
 
 No top of the current RTL has been routed. The top of run C12, built on
