@@ -51,6 +51,10 @@ export MAX_WIRE_LENGTH := 150
 export HOLD_MARGIN := 20
 export SETUP_MARGIN := 30
 export ROUTE_ADJUSTMENT := 0.3
+# M6 and M7 carry the top's long wires over the tiles and reach no cell pin, so global routing keeps less of
+# their capacity back. On the clock tree of run C12, global routing with 0.3 on M6 and M7 too left 416
+# overflowed edges in the channel between tile rows 0 and 1 (4,544 overflow on M6); with 0.1 there it left 5.
+export ROUTE_UPPER_ADJUSTMENT := M6-M7 0.1
 export ROUTE_ALLOW_CONGESTION := 10
 export CTS_SCRIPT := flow/cts_top.tcl
 export ROUTE_SCRIPT := flow/route_top.tcl

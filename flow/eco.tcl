@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
 }
 
 set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
+if {[info exists ::env(ROUTE_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment {*}$::env(ROUTE_UPPER_ADJUSTMENT)
+}
 global_route -start_incremental
 
 # macro clock trees recounted on extracted parasitics

@@ -144,7 +144,7 @@ $(BUILD)/7_cts/$(DESIGN).odb: $(BUILD)/7_cts/inputs.sha
 	  -log $(@D)/cts.log
 
 # routing, antennas and filler
-ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH) \
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_ADJUSTMENT $(if $(ROUTE_UPPER_ADJUSTMENT),ROUTE_UPPER_ADJUSTMENT) FILL_CELLS $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH) \
   $(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION) $(if $(ROUTE_SETUP_MARGIN),ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN)
 ROUTE_SCRIPT ?= flow/route.tcl
 # A level with a detail script routes globally in one session and repairs and routes in detail in another.

@@ -3,6 +3,9 @@ set reports $::env(STAGE_DIR)/reports.txt
 
 # global routing
 set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
+if {[info exists ::env(ROUTE_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment {*}$::env(ROUTE_UPPER_ADJUSTMENT)
+}
 pin_access
 # The router takes the tree's double-spacing rule off a few clock nets in each extra iteration, so the
 # rule is dropped ahead of routing.

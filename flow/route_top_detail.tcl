@@ -7,6 +7,9 @@ set reports $::env(STAGE_DIR)/reports.txt
 # Setup repair holds scan_en low, since its paths into the clock gates and the hclk flops exist in neither
 # sign-off mode. Hold repair leaves it free, so that both modes' hold paths are repaired.
 set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(ROUTE_ADJUSTMENT)
+if {[info exists ::env(ROUTE_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment {*}$::env(ROUTE_UPPER_ADJUSTMENT)
+}
 set congestion_args [list -allow_congestion -congestion_iterations $::env(ROUTE_ALLOW_CONGESTION)]
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -14,8 +17,10 @@ global_route -start_incremental
 # On run T8 the global-route report had no slew violator, and the routed top had 12 pins over 320 ps (up
 # to 403 ps), so the design is repaired with margins.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
+# Buffer removal is skipped: on the clock tree of run C12 its first move stopped the incremental global
+# route twice with GRT-0228 (an edge usage of 65535, below zero), and without it setup repair ran through.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
