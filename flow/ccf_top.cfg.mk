@@ -42,6 +42,12 @@ export PDN_SCRIPT := flow/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY := 0.60
+# Global placement fills the row channels to 20% at most. On run C12's floorplan the channel between tile rows
+# 0 and 1 otherwise held 11,329 cells after global placement (16,089 after the clock tree), and the nets
+# along it overflowed M6; with the limit it held 4,229, and on the clock tree that followed global routing
+# found 248 gcells with more than nine M6 guides against 1,513, setup -165.4 ps against -220.6 and hold
+# -8.1 ps against -32.8 (run P2, runs record, Top global route over the row channel).
+export ROW_CHANNEL_DENSITY := 20
 export ROUTE_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 # An unbuffered net across the die, such as a table read-back, takes over 200 ps at the slow corner.

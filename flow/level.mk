@@ -106,7 +106,7 @@ $(BUILD)/2_floorplan/$(DESIGN).odb: $(BUILD)/2_floorplan/inputs.sha
 
 # power grid
 $(BUILD)/3_pdn/inputs.sha: $(BUILD)/2_floorplan/$(DESIGN).odb $(PDN_SCRIPT) FORCE
-	$(call stamp,)
+	$(call stamp,$(if $(ROW_CHANNEL_DENSITY),ROW_CHANNEL_DENSITY))
 
 $(BUILD)/3_pdn/$(DESIGN).odb: $(BUILD)/3_pdn/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/2_floorplan/$(DESIGN).odb $(OPENROAD) $(PDN_SCRIPT) -log $(@D)/pdn.log
@@ -116,11 +116,12 @@ export SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
 GLOBAL_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW PLACE_DENSITY ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE SCAN_CHAINS \
   $(if $(SCAN_TILE_NETLIST),SCAN_TILE_NETLIST)
 $(BUILD)/4_global/inputs.sha: $(BUILD)/3_pdn/$(DESIGN).odb $(SDC_FILE) flow/global.tcl flow/load.tcl flow/scan_replace.tcl \
-  $(SCAN_STITCH_SCRIPT) $(SCAN_TILE_NETLIST) $(BLOCK_LIBS_SLOW) FORCE
+  $(SCAN_STITCH_SCRIPT) $(SCAN_TILE_NETLIST) $(BLOCK_LIBS_SLOW) $(if $(ROW_CHANNEL_DENSITY),flow/channel_clear.tcl) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 
 $(BUILD)/4_global/$(DESIGN).odb: $(BUILD)/4_global/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/3_pdn/$(DESIGN).odb $(OPENROAD) flow/global.tcl -log $(@D)/global.log
+	$(if $(ROW_CHANNEL_DENSITY),STAGE_DIR=$(@D) $(OPENROAD) flow/channel_clear.tcl -log $(@D)/channel_clear.log)
 
 # repair and detailed placement
 PLACE_SETTINGS := SLOW_LIBS BLOCK_LIBS_SLOW ROUTE_LAYERS CLOCK_LAYERS DONT_USE SIGNOFF_MODE $(if $(MAX_WIRE_LENGTH),MAX_WIRE_LENGTH)

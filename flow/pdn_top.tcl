@@ -117,4 +117,30 @@ foreach fence $fences {
   odb::dbObstruction_destroy $fence
 }
 
+# Row channels: global placement fills each channel between two tile rows to ROW_CHANNEL_DENSITY percent at
+# most, so that the logic of the strips does not gather there. Detailed placement takes a partial blockage
+# for a whole one, so the global stage removes them once global placement is done (flow/channel_clear.tcl).
+if {[info exists ::env(ROW_CHANNEL_DENSITY)] && $::env(ROW_CHANNEL_DENSITY) ne ""} {
+  set rows {}
+  set array_x0 {}
+  set array_x1 {}
+  foreach inst $tiles {
+    set box [$inst getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+    lappend array_x0 [$box xMin]
+    lappend array_x1 [$box xMax]
+  }
+  set rows [lsort -unique -integer -index 0 $rows]
+  set array_x0 [tcl::mathfunc::min {*}$array_x0]
+  set array_x1 [tcl::mathfunc::max {*}$array_x1]
+  for {set row 1} {$row < [llength $rows]} {incr row} {
+    set y0 [lindex $rows [expr {$row - 1}] 1]
+    set y1 [lindex $rows $row 0]
+    set blockage [odb::dbBlockage_create $block $array_x0 $y0 $array_x1 $y1]
+    $blockage setMaxDensity $::env(ROW_CHANNEL_DENSITY)
+    puts [format "pdn: row channel %.2f to %.2f um at %s%% at most" [microns $y0] [microns $y1] \
+      $::env(ROW_CHANNEL_DENSITY)]
+  }
+}
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
