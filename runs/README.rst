@@ -684,6 +684,46 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not run
      - 178,447 after the clock tree, with the tiles
      - `Tile build with margins at global route and a post-route repair <c12_tile_build.rst>`_
+   * - C13
+     - ``ccf_top``
+     - C12's clock tree routed again with 0.1 kept back on M6 and M7 and setup repair without buffer removal (commit a329db6), eight threads; stopped in the detailed route's seventh pass
+     - -220.6 at global route; -98.6 after its repair (scan_en held)
+     -
+     - -32.8 at global route; met with 20 ps margin after its repair
+     - 2,956 (2,942 on M6); congestion report 5 edges
+     - 23,205 violations after the first pass, 499 after the sixth
+     - as C12
+     - `Top global route over the row channel <c13_top_route.rst>`_
+   * - P2
+     - ``ccf_top``
+     - C12's power grid with the row channels held to 20% in global placement (commit 8bd843c), to global route at four threads
+     - -74.0 after the clock tree's repair, -165.4 at global route
+     -
+     - -8.1 at global route
+     - no congestion report; 248 gcells with more than nine M6 guides (C13: 1,513)
+     - not run
+     - 178,548 after the clock tree, with the tiles
+     - `Top global route over the row channel <c13_top_route.rst>`_
+   * - M4
+     - ``ccf_top``
+     - ``signoff run --only mutants -j 3`` at commit 0be5fe3, signoff 1.6d, 1,694 s
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 caught, 0 proved equivalent; the same six survivors
+     - `Top global route over the row channel <c13_top_route.rst>`_
+   * - C14
+     - ``ccf_top``
+     - ``make -f flow/level.mk LEVEL=ccf_top views THREADS=8`` at commit 8bd843c on C12's tile, from the power grid on, started 08:48; not finished when this record was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Top global route over the row channel <c13_top_route.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by

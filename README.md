@@ -51,11 +51,25 @@ this run's first sign-off, which failed it on the figures of the tile
 before the exchange). Run C11
 before it failed setup by 21.5 ps and slew on 38 to 53 pins.
 
-No top of the current RTL has been routed. The top of run C12, built on
-that tile, stopped in the repair after global route (GRT-0228), with
-global-route overflow on M2 to M7, most of it (4,544) on M6 over the tiles.
-The top's figures below, of runs C1 to C9, T and F, describe the design
-before the exchange.
+No top of the current RTL has been routed to the end or signed off. The
+top of run C12, built on that tile, stopped in the repair after global
+route (GRT-0228), with global-route overflow on M2 to M7, 4,544 of it on M6
+along the channel between tile rows 0 and 1, where 16,089 cells of the
+strips' logic had gathered. Run C13 routed C12's clock tree again with M6
+and M7 keeping back 0.1 of their capacity instead of 0.3, and setup repair
+at global route without buffer removal (commit a329db6): overflow 2,956,
+2,942 of it on M6 in the same channel, and the repair ran through (setup
+-98.6 ps at SS, scan_en held). Its detailed route fell from 23,205
+violations after the first pass to 499 after the sixth, and was stopped
+there. Run P2 held the
+row channels to 20% in global placement (commit 8bd843c): 4,229 cells in
+that channel instead of 11,329 after global placement, six times fewer
+overcrowded M6 gcells, and global-route setup -165.4 ps against -220.6 on
+the clock tree that followed. The top was started again from that
+placement (run C14), and had not finished when this was written (runs
+record, Top global route over the row channel). The top's
+figures below, of runs C1 to C9, T and F, describe the design before the
+exchange.
 
 Run C9, `make -k signoff THREADS=8 TOP_THREADS=14 SIGNOFF_JOBS=8` from an
 empty build folder at commit 0383fbf, ran over two working periods; the
