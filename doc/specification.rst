@@ -640,7 +640,11 @@ input stage, the calibration and its eight 64x28 memories, and the east strip
 (15% of the die width) holding collection, correction, output and the four
 256x32 memories. The memories' pins are on their west edges, so each column
 faces west toward the logic it serves. The strip under the array (20 um)
-holds the register block and the AHB-Lite slave. The northeast keep-out of
+holds the register block and the AHB-Lite slave. Global placement fills
+each row channel to 20% of its area at most, so that the strips' logic does
+not gather along it, where the nets that follow the channel have only M6
+above the cells' own wiring; detailed placement, the clock tree and the
+repairs are not limited there. The northeast keep-out of
 96.6 x 100.7 um (15% of the width by 25% of the height) has a placement
 blockage and routing obstructions on M1 to M7. Input stream pins are on the
 west edge, output stream pins on the east edge, and AHB-Lite, clocks, resets
