@@ -716,13 +716,13 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Top global route over the row channel <c13_top_route.rst>`_
    * - C14
      - ``ccf_top``
-     - ``make -f flow/level.mk LEVEL=ccf_top views THREADS=8`` at commit 8bd843c on C12's tile, from the power grid on, started 08:48; not finished when this record was written
+     - ``make -f flow/level.mk LEVEL=ccf_top views THREADS=8`` at commit 8bd843c on C12's tile, from the power grid on, started 08:48; in detailed route from 09:31 when this record was written
+     - -165.4 at global route; -75.1 after its repair (scan_en held)
      -
-     -
-     -
-     -
-     -
-     -
+     - -8.1 at global route; +7.6 after its repair
+     - 0 on every layer
+     - not reached
+     - 178,548 after the clock tree, with the tiles
      - `Top global route over the row channel <c13_top_route.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the

@@ -198,6 +198,21 @@ removes them after global placement and stops if it finds none, which it
 did when run a second time on a cleared database. P2 was not routed in
 detail, and its repair after global route was not run.
 
+Run C14
+-------
+
+Run C14 (commit 8bd843c, eight threads, from 08:48) gave the same clock
+tree as P2 (setup -445.1 ps with ``scan_en`` free, hold +12.0 ps, 8,455
+hold buffers, 178,548 um2 with the tiles) and a global route with no
+overflow on any layer (M2 16.3%, M3 11.2%, M4 9.9%, M5 5.4%, M6 5.7%, M7
+6.5% of their resources), setup -165.4 ps and hold -8.1 ps. Its repair
+inserted 335 buffers for slew, capacitance and length, took setup to
+-21.1 ps in its session (``u_input/u_data_gate/u_icg/ENA``) and added 380
+hold buffers; after the incremental route the report read setup -75.1 ps
+with ``scan_en`` held (calibration lane 3 of channel 0, ``partial_q[70]``;
+then ``u_regs/tbl_grid_en[3]`` at -69.8 ps) and hold +7.6 ps. Its detailed
+route began at 09:31 and had not ended when this record was written.
+
 Mutants tried again (run M4)
 ----------------------------
 

@@ -66,8 +66,10 @@ row channels to 20% in global placement (commit 8bd843c): 4,229 cells in
 that channel instead of 11,329 after global placement, six times fewer
 overcrowded M6 gcells, and global-route setup -165.4 ps against -220.6 on
 the clock tree that followed. The top was started again from that
-placement (run C14), and had not finished when this was written (runs
-record, Top global route over the row channel). The top's
+placement (run C14): its global route has no overflow on any layer, and
+setup read -75.1 ps after the repair that follows it; its detailed route
+had not ended when this was written (runs record, Top global route over
+the row channel). The top's
 figures below, of runs C1 to C9, T and F, describe the design before the
 exchange.
 
