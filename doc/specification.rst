@@ -670,7 +670,7 @@ memories stand on a step of 2.16 um for the same reason.
      - 117.83 x 118.26
      - 643.84 x 402.84
    * - core utilization after routing
-     - not yet routed at this outline (57.6% in run T3 before the exchange)
+     - 58.9% in run C12 (8,058 of 13,681 um2, the flow's report)
      - not yet routed at this outline
    * - routing layers
      - M1 to M5 (M6 supply straps only)
@@ -1376,9 +1376,14 @@ The routed tile of run T3 filled 57.6% of its core.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 14f1acc, which registers the table read data
+The RTL was frozen at commit 14f1acc, which registers the table read data
 beside the memories. From then on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message.
+a review or a failing test, named in its commit message. The current RTL is
+that of commit 7404907. Since the freeze it has changed for two such reasons,
+each with tests that fail on the RTL before the change: no port takes a
+transfer while the logic behind it is in reset (section Resets), and each
+S seed is paired over its whole window, across tile borders (section
+Pairing).
 
 Test plan
 ---------

@@ -716,7 +716,7 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Top global route over the row channel <c13_top_route.rst>`_
    * - C14
      - ``ccf_top``
-     - ``make -f flow/level.mk LEVEL=ccf_top views THREADS=8`` at commit 8bd843c on C12's tile, from the power grid on, started 08:48; in detailed route from 09:31 when this record was written
+     - ``make -f flow/level.mk LEVEL=ccf_top views THREADS=8`` at commit 8bd843c on C12's tile, from the power grid on, started 08:48; in detailed route from 09:31, and ended there with the working period; its build folder was not kept
      - -165.4 at global route; -75.1 after its repair (scan_en held)
      -
      - -8.1 at global route; +7.6 after its repair
@@ -724,6 +724,16 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - not reached
      - 178,548 after the clock tree, with the tiles
      - `Top global route over the row channel <c13_top_route.rst>`_
+   * - M5
+     - ``ccf_top``
+     - ``signoff run --only mutants -j 4`` at commit 9855aa7 (RTL of 7404907), signoff 1.6d, 1,327 s
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 caught, 0 proved equivalent; the same six survivors (3, 9, 15, 16, 24, 25)
+     - this table
 
 The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
 top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
