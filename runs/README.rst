@@ -734,9 +734,32 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      -
      - 24 of 30 caught, 0 proved equivalent; the same six survivors (3, 9, 15, 16, 24, 25)
      - this table
+   * - C15
+     - ``ccf_tile``
+     - ``make -k signoff THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone of commit 9855aa7 with an empty build folder, to sign-off; repeats C12 stage by stage
+     - +22.1 extracted; sign-off's slack passed (30 of 30)
+     - 0
+     - +9.5 extracted
+     - 0
+     - 0 router markers; sign-off's drc passed
+     - 8,058, 59%
+     - `Clean build of the current RTL <c15_release_build.rst>`_
+   * - C15
+     - ``ccf_top``
+     - the same make, on C15's tile; detailed route ended at 19:04; in the first post-route repair round's route when recorded
+     - -165.4 at global route; -75.1 after its repair (scan_en held)
+     -
+     - -8.1 at global route; +7.6 after its repair
+     - 0 on every layer
+     - 0 router markers after the seventh pass (14,531 after the first); no antenna violation
+     - 178,548 after the clock tree, with the tiles
+     - `Clean build of the current RTL <c15_release_build.rst>`_
 
-The picture ``ccf_top_layout.png`` was drawn by ``make pictures`` from the
-top of run C9. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
+The picture ``ccf_top_layout.png`` was drawn by ``flow/layout_boxes.py`` and
+``flow/layout_image.py`` (width 1000) from the top of run C15 after detailed
+routing, ``build/ccf_top/8_route/ccf_top.odb``, before the post-route
+repair; the picture of the top of run C9 is that of commit 09059c4. The pictures ``ccf_top_place.png`` and ``ccf_tile_place.png`` were made by
 ``flow/layout_boxes.py`` and ``flow/layout_image.py`` from the placed
 databases of run P1, and ``ccf_tile_layout.png`` by ``make pictures`` from the
-routed tile of run C12.
+routed tile of run C12; the same commands on the routed tile of run C15 drew
+it byte for byte.
