@@ -109,10 +109,10 @@ lock,design,bench,mutants` and `signoff run --only coverage` at both levels,
 the tile through global placement with its floorplan and scan checks, the
 top's floorplan on an abstract of the placed tile with its floorplan checks,
 and `signoff run --early` on the placed tile and on the synthesized top. At four threads on
-this machine it takes well over an hour, most of it in the mutant runs
-(about 24 minutes for the top and 15 for the tile), so it misses the aim of
-20 minutes; coverage adds about 2 minutes a level and the top's floorplan
-check under a minute.
+this machine it took 49 minutes (commit 33e954a, beside the top's build),
+most of it in the mutant runs (22 minutes for the top and 10 for the
+tile), so it misses the aim of 20 minutes; coverage takes about a minute
+and a half a level.
 
 The flow runs one level's stages with `make ccf_tile-STAGE` or
 `make ccf_top-STAGE` (synth, floorplan, pdn, global, place, cts, route,
