@@ -746,12 +746,12 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - `Clean build of the current RTL <c15_release_build.rst>`_
    * - C15
      - ``ccf_top``
-     - the same make, on C15's tile; detailed route ended at 19:04; in the first post-route repair round's route when recorded
-     - -165.4 at global route; -75.1 after its repair (scan_en held)
-     -
-     - -8.1 at global route; +7.6 after its repair
+     - the same make, on C15's tile; detailed route ended at 19:04, the first post-route repair round at 20:19; in the second round's route when recorded
+     - -183.5 on the route's extraction; -41.7 on the first repair round's extraction (scan_en held)
+     - -186.7 after the first round
+     - -25.0 at FF on the route's extraction; +14.7 at FF after the first round
      - 0 on every layer
-     - 0 router markers after the seventh pass (14,531 after the first); no antenna violation
+     - 0 router markers after the route's seventh pass and the first round's seventh (14,531 and 14,070 after their first passes); no antenna violation
      - 178,548 after the clock tree, with the tiles
      - `Clean build of the current RTL <c15_release_build.rst>`_
 

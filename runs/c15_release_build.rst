@@ -109,7 +109,18 @@ route's extraction at 19:07: setup -183.5 ps at SS and hold -25.0 ps at FF
   session read setup -1.4 ps at SS and hold +20.0 ps at FF on the new
   nets unextracted, with no slew or capacitance violation.
 
-Its route of every signal net began at 19:13. It was still running when this record was written.
+Its route of every signal net ran from 19:13 to 20:19 (62 min): 14,070
+violations after the first pass, then 2,148, 1,079, 25, 3, 3 and 0.
+
+On the first round's extraction (20:21) the second round read setup
+-41.7 ps at SS (tns -186.7 ps; the worst endpoints the calibration's
+channel 0 lane 3 ``partial_q`` bits, -35.7 ps on ``partial_q[70]`` in the
+stage's report), hold +24.2 ps at SS and +14.7 ps at FF, and no slew or
+capacitance violation. It removed 2 macro clock stages, split no wire (none
+above 151 um on a failing path), added 13 cells, resized 25 and removed 2,
+after which its session read setup +14.4 ps at SS on the new nets
+unextracted. 61 nets lost their wires and 74,550 kept them; its route began
+at 20:29 and was running when this record was written.
 
 Layout picture
 --------------
@@ -121,8 +132,8 @@ database (after detailed routing, before the post-route repair) by
 Not run
 -------
 
-The rest of the top's build (the first round's routed result, the second
-and third repair rounds, final extraction, GDS and views), the top's
+The rest of the top's build (the second round's routed result, the third
+repair round, final extraction, GDS and views), the top's
 sign-off and the top's own checks (scan shift, layout targets, flat timing,
 clock skew, views) have not been run or read in this run. A build started
 again in the same clone resumes from the last stage whose database was

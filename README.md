@@ -42,17 +42,19 @@ the current RTL has been laid out to the end.
   the mutants stand open on their row in `signoff/pending` (25 of 30 caught
   against a bar of 26).
 - Top: run C15 (commit 9855aa7) built the top of the current RTL on that
-  tile from an empty build folder through detailed route. Global route had
-  no overflow on any layer; after its repair setup read -75.1 ps at SS in
-  the core clock's paths and hold +7.6 ps at FF. Detailed route ended with
-  no violation and no antenna violation (pictured above). On the route's
-  extraction the first post-route repair round read setup -183.5 ps at SS
-  and hold -25.0 ps at FF, and its session read -1.4 ps and +20.0 ps after
-  its repair, before its route of every signal net, which was running when
-  this was written. The round's routed result, the second and third
-  rounds, GDS, views, sign-off and the own checks of this top have not
-  been run or read. The top of the current RTL therefore has no finished
-  layout and no sign-off.
+  tile from an empty build folder through the first of the three
+  post-route repair rounds. Global route had no overflow on any layer.
+  Detailed route ended with no violation and no antenna violation
+  (pictured above), and on its extraction setup read -183.5 ps at SS and
+  hold -25.0 ps at FF. The first repair round (macro clock stages,
+  registers at ports, setup, hold and slew) routed every signal net again
+  with no violation; on its extraction setup read -41.7 ps at SS (the
+  calibration's channel 0 lane 3 partial sums) and hold +24.2 ps at SS and
+  +14.7 ps at FF, with no slew or capacitance violation. The second round
+  was routing when this was written; its session read setup +14.4 ps after
+  its repair. The third round, GDS, views, sign-off and the own checks of
+  this top have not been run, so the top of the current RTL has no
+  finished layout and no sign-off.
 - The last finished layout of the top is that of run C9, at commit 0383fbf,
   on the tile before the exchange between tiles. It predates the RTL of
   commit 7404907 and so still has the three faults that it mends: an S seed
@@ -67,8 +69,8 @@ the current RTL has been laid out to the end.
 
 | target | required | current RTL (that of commit 7404907) | last finished top, before the mends |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15); top not measured (-75.1 ps after the repair at global route, C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
-| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15); top not measured (+7.6 ps after the repair at global route, C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15); top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
+| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15); top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
 | scan shift mode (100 MHz) | setup and hold met | tile: sign-off's slack group passes in shift mode (C12); top not measured | flat +489.1 ps setup, +6.5 ps hold (C9) |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 (bench, `test=workload`, CI of this tree) | 1000 |
 | frame latency without backpressure | at most 96 cycles | full frames 61; frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2, commit 2a55046) | 44 (C5, sign-off record) |
@@ -130,7 +132,7 @@ checks below one at a time, beside the top's sign-off. From an empty build
 folder at eight threads on this machine, the tile of the current RTL took
 1 h 57 min to its views and its sign-off 30 min beside the top (run C15);
 the top took 37 min from the tile's views to the start of its detailed
-route, which alone took 66 min and ended with no violation. A whole build of the current top has not
+route, which took 66 min, and the first repair round 75 min. A whole build of the current top has not
 been timed. On the machine of run C9, the top before the mends took about
 7.5 h, and its sign-off 95 min, most of it in DRC. `TOP_THREADS` sets the
 top's thread count apart from `THREADS`; at 14 the top's detailed routing
