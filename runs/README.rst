@@ -754,6 +754,26 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 0 router markers after the route's seventh pass and the first round's seventh (14,531 and 14,070 after their first passes); no antenna violation
      - 178,548 after the clock tree, with the tiles
      - `Clean build of the current RTL <c15_release_build.rst>`_
+   * - C16
+     - ``ccf_tile``
+     - ``make -k signoff THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone of commit 9cf63ed with an empty build folder, to sign-off; repeats C12 and C15 stage by stage
+     - +22.1 extracted; sign-off's slack passed (30 of 30)
+     - 0
+     - +9.5 extracted
+     - 0
+     - 0 router markers; sign-off's drc passed
+     - 8,058, 59%
+     - `Clean build of the current RTL, again <c16_release_build.rst>`_
+   * - C16
+     - ``ccf_top``
+     - the same make, on C16's tile; clock tree and global route as C15; in detailed route's second pass when recorded
+     - -165.4 at global route
+     - -200.0 at global route
+     - -8.1 at global route; +7.6 after its repair
+     - 0 on every layer
+     - 14,352 after the detailed route's first pass (C15 14,531); not ended
+     - 178,548 after the clock tree, with the tiles
+     - `Clean build of the current RTL, again <c16_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``flow/layout_boxes.py`` and
 ``flow/layout_image.py`` (width 1000) from the top of run C15 after detailed

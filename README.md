@@ -27,7 +27,7 @@ tiles in three rows of four in index order, the calibration SRAMs and their
 logic in the west strip, the grid SRAMs in the east strip, the strips'
 logic along the row channels, and the empty keep-out in the northeast
 corner. `runs/ccf_tile_layout.png` shows the routed tile, 117.83 x
-118.26 um, of runs C12 and C15.
+118.26 um, of runs C12, C15 and C16.
 
 ## Status
 
@@ -35,8 +35,8 @@ The design is not signed off, and release 1.0 is not declared. No top of
 the current RTL has been laid out to the end.
 
 - Tile: the last finished layout of the tile is of the current RTL, run
-  C12 at commit 2a55046, which run C15 (commit 9855aa7) repeated exactly
-  from an empty build folder. Its sign-off reads `SIGNOFF OPEN
+  C12 at commit 2a55046, which runs C15 (commit 9855aa7) and C16 (commit
+  9cf63ed) repeated exactly from an empty build folder. Its sign-off reads `SIGNOFF OPEN
   ccf_tile (not signed off): 26 passed; open: mutants`: setup +22.1 ps at
   SS, hold +9.5 ps at FF, slew, DRC, LVS, IR, power and the record pass, and
   the mutants stand open on their row in `signoff/pending` (25 of 30 caught
@@ -55,6 +55,11 @@ the current RTL has been laid out to the end.
   its repair. The third round, GDS, views, sign-off and the own checks of
   this top have not been run, so the top of the current RTL has no
   finished layout and no sign-off.
+- Run C16 (commit 9cf63ed) built both levels again from an empty build
+  folder. The tile repeated C12 and its sign-off read the same; the top
+  read C15's figures through the clock tree and global route and had not
+  ended its detailed route when recorded, so C15 stays the top of the
+  current RTL that went furthest.
 - The last finished layout of the top is that of run C9, at commit 0383fbf,
   on the tile before the exchange between tiles. It predates the RTL of
   commit 7404907 and so still has the three faults that it mends: an S seed
@@ -69,8 +74,8 @@ the current RTL has been laid out to the end.
 
 | target | required | current RTL (that of commit 7404907) | last finished top, before the mends |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15); top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
-| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15); top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15, C16); top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
+| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15, C16); top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
 | scan shift mode (100 MHz) | setup and hold met | tile: sign-off's slack group passes in shift mode (C12); top not measured | flat +489.1 ps setup, +6.5 ps hold (C9) |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 (bench, `test=workload`, CI of this tree) | 1000 |
 | frame latency without backpressure | at most 96 cycles | full frames 61; frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2, commit 2a55046) | 44 (C5, sign-off record) |
@@ -87,7 +92,7 @@ the current RTL has been laid out to the end.
 | power over the workload's stream | reported | tile 3.37 mW at TT (C12); top not measured | top 132.59 mW at TT (C9) |
 | DRC, LVS | no error beyond a stock block's | tile clean (C12 sign-off); top not measured | top clean: DRC on 456 windows, LVS, 0 router markers (C9) |
 
-Runs and their commits: C12 2a55046 (tile), C15 9855aa7, M5 9855aa7, B2
+Runs and their commits: C12 2a55046 (tile), C15 9855aa7, C16 9cf63ed, M5 9855aa7, B2
 2a55046, C9 0383fbf, C5 5646d4d, T4 9ccd43a, S1 f176d57; "CI of this tree"
 is `.ci/run` on a clean clone of commit 33e954a with an empty HOME (`ci:
 10 passed, 0 failed`); the commits after it change only documents and run
@@ -129,11 +134,13 @@ Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
 `make -k signoff` rebuilds both levels to GDS, runs `signoff run` on the tile
 beside the top's build and then on the top, and runs the project's own
 checks below one at a time, beside the top's sign-off. From an empty build
-folder at eight threads on this machine, the tile of the current RTL took
-1 h 57 min to its views and its sign-off 30 min beside the top (run C15);
+folder at eight threads, the tile of the current RTL took 1 h 57 min to
+its views and its sign-off 30 min beside the top on the machine of run
+C15, and 2 h 57 min and 37 min on the slower machine of run C16; on C15's,
 the top took 37 min from the tile's views to the start of its detailed
-route, which took 66 min, and the first repair round 75 min. A whole build of the current top has not
-been timed. On the machine of run C9, the top before the mends took about
+route, which took 66 min, and the first repair round 75 min, while on
+C16's the detailed route's first pass alone took 51 min. A whole build of
+the current top has not been timed. On the machine of run C9, the top before the mends took about
 7.5 h, and its sign-off 95 min, most of it in DRC. `TOP_THREADS` sets the
 top's thread count apart from `THREADS`; at 14 the top's detailed routing
 took 7 to 17% less time than at 8 (run C6).
