@@ -15,13 +15,13 @@ ccf_tile,setup_slack_ns,0.022133
 ccf_tile,synth_cells,57556
 ccf_tile,timed_endpoints,19964
 ccf_tile,wire_length_um,360700
-ccf_top,bench_frame_latency_cycles,44
+ccf_top,bench_frame_latency_cycles,61
 ccf_top,bench_input_beats_per_kcycle,1000
 ccf_top,bench_stream_end_ns,38014
 ccf_top,bench_stream_start_ns,32234
 ccf_top,cell_area_um2,8769.43
-ccf_top,core_area_um2,222310
-ccf_top,die_area_um2,224409
+ccf_top,core_area_um2,257109
+ccf_top,die_area_um2,259365
 ccf_top,excepted_endpoints,348
 ccf_top,exceptions,10
 ccf_top,hold_slack_ns,0.015425
