@@ -92,6 +92,11 @@ export ECO_SPLIT_LENGTH := 151
 # and the later rounds run without the step.
 ECO_PORT_REGISTERS := 1
 ECO_PORT_SKEW := 30
+# Each round gives a register whose clock pin reads more than ECO_CLOCK_SLEW ps of slew at the slow corner
+# on its extraction a copy of its leaf driver, or a buffer, beside it (flow/eco.tcl). Sign-off's bound is
+# 60 ps at TT, where slews are smaller than at SS, so 60 at SS keeps a margin. On the tile of this flow the
+# slow corner's worst register clock pin read 38.9 ps on the route's extraction (run C17).
+export ECO_CLOCK_SLEW := 60
 # The third round holds each tile's clock pin to a setup uncertainty larger by ECO_TILE_SETUP_MARGIN ps.
 # On the top of run C2 flat timing read the two test-port paths into tiles 8 and 10 33.4 and 28.8 ps
 # later than the repair's session: 22.4 and 17.6 ps inside the tile, where the tile's derates act and its

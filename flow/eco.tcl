@@ -169,6 +169,108 @@ if {[setting_on ECO_PORT_REGISTERS]} {
   tee -append -file $reports [list puts [align_port_registers $::env(ECO_PORT_SKEW) 80 24.0 14.4]]
 }
 
+# registers' clock pins over a slew bound
+# Sign-off holds each register's clock pin to 60 ps of slew at TT, and the repair below leaves clock nets
+# alone. A register far from its leaf driver, which the clock stage's register rounds and the step above
+# allow (they take a register's clock from a buffer up to 80 um away), can be over it. With ECO_CLOCK_SLEW
+# set, each register whose clock pin reads more than that many ps of slew on this extraction, at the worse
+# of the two corners (the slow one, whose slew is larger than at TT), gets a copy of its leaf driver beside
+# it, fed from the driver's own input, so that its level count stays; where that would stretch the
+# driver's input net by more than reach_um, it gets a BUFx8 of its own behind the driver instead, one level
+# deeper, as in the clock stage. Registers of one driver within reach_um of each other share one. A pin
+# whose net changed in this round carries no wire yet, so the next round's extraction is where its slew is
+# read, and what the last round changes is read only by sign-off.
+proc repair_clock_pin_slew {limit_ps reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set over {}
+  set count 0
+  set pins 0
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    incr pins
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit_ps} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+        puts [format "eco: clock pin %s/CLK %.1f ps, no buffer or clock gate drives it" [[$iterm getInst] getName] $slew]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend over $driver [list $x $y $iterm $slew]
+      incr count
+    }
+  }
+  set copies 0
+  set buffers 0
+  dict for {driver points} $over {
+    set points [lsort -integer -index 0 $points]
+    set source [net_driver [[clock_input $driver] getNet]]
+    lassign [[clock_output $driver] getAvgXY] found driver_x driver_y
+    set source_distance ""
+    if {$source ne ""} {
+      lassign [[clock_output $source] getAvgXY] found source_x source_y
+      set source_distance [expr {abs($source_x - $driver_x) + abs($source_y - $driver_y)}]
+    }
+    while {[llength $points]} {
+      lassign [lindex $points 0] seed_x seed_y
+      set members {}
+      set rest {}
+      foreach point $points {
+        lassign $point x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend members $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double([llength $members]))}]
+      # the name is taken past those in use, since an earlier round may have given it
+      set index 0
+      while {[$block findInst [$driver getName]_slew[incr index]] ne "NULL"} {}
+      set name [$driver getName]_slew$index
+      if {$source ne "" && abs($x - $source_x) + abs($y - $source_y) <= $source_distance + $reach} {
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+          }
+        }
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [clock_output $copy] connect $output
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      } else {
+        set copy [clock_buffer $name BUFx8_ASAP7_75t_L [[clock_output $driver] getNet] $x $y]
+        incr buffers
+      }
+      foreach point $members {
+        lassign $point px py iterm slew
+        $iterm disconnect
+        $iterm connect [[clock_output $copy] getNet]
+        puts [format "eco: clock pin %s/CLK %.1f ps, now driven by %s (%s)" \
+          [[$iterm getInst] getName] $slew $name [[$copy getMaster] getName]]
+      }
+    }
+  }
+  return [format "eco: %d of %d register clock pins over %.1f ps of slew (up to %.1f ps); %d\
+    copies of their drivers and %d buffers placed beside them" $count $pins $limit_ps $worst $copies $buffers]
+}
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  source flow/macro_clock.tcl
+  tee -append -file $reports [list puts [repair_clock_pin_slew $::env(ECO_CLOCK_SLEW) 25]]
+}
+
 # repair
 set repair_args {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
