@@ -175,11 +175,16 @@ if {[setting_on ECO_PORT_REGISTERS]} {
 # allow (they take a register's clock from a buffer up to 80 um away), can be over it. With ECO_CLOCK_SLEW
 # set, each register whose clock pin reads more than that many ps of slew on this extraction, at the worse
 # of the two corners (the slow one, whose slew is larger than at TT), gets a copy of its leaf driver beside
-# it, fed from the driver's own input, so that its level count stays; where that would stretch the
-# driver's input net by more than reach_um, it gets a BUFx8 of its own behind the driver instead, one level
-# deeper, as in the clock stage. Registers of one driver within reach_um of each other share one. A pin
-# whose net changed in this round carries no wire yet, so the next round's extraction is where its slew is
-# read, and what the last round changes is read only by sign-off.
+# it, fed from the driver's own input, so that its level count stays; where that would stretch by more
+# than reach_um an input net that feeds other cells too, it gets a BUFx8 of its own behind the driver
+# instead, one level deeper, as in the clock stage. Registers of one driver within reach_um of each other
+# share one, and a driver left with no load goes. On the top's clock tree of run C17 two register clock
+# pins read over 60 ps at TT on placement estimates, u_regs/tbl_we$_SDFF_PN0_ (73.3 ps) and a calibration
+# partial_q register (102.7 ps), each in a channel between two tiles and alone on the net of a repeater of
+# the clock nets 102 and 123 um away, behind a delay stage of its own (the clock stage splits only leaf
+# nets of two registers or more); the copy then takes the repeater's place beside the register. A pin whose
+# net changed in this round carries no wire yet, so the next round's extraction is where its slew is read,
+# and what the last round changes is read only by sign-off.
 proc repair_clock_pin_slew {limit_ps reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -199,7 +204,8 @@ proc repair_clock_pin_slew {limit_ps reach_um} {
     if {$slew > $limit_ps} {
       set driver [net_driver [$iterm getNet]]
       if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-        puts [format "eco: clock pin %s/CLK %.1f ps, no buffer or clock gate drives it" [[$iterm getInst] getName] $slew]
+        puts [format "eco: clock pin %s/CLK %.1f ps, no buffer or clock gate drives it" \
+          [[$iterm getInst] getName] $slew]
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -209,6 +215,7 @@ proc repair_clock_pin_slew {limit_ps reach_um} {
   }
   set copies 0
   set buffers 0
+  set emptied 0
   dict for {driver points} $over {
     set points [lsort -integer -index 0 $points]
     set source [net_driver [[clock_input $driver] getNet]]
@@ -231,13 +238,17 @@ proc repair_clock_pin_slew {limit_ps reach_um} {
         }
       }
       set points $rest
-      set x [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double([llength $members]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double([llength $members]))}]
+      set size [llength $members]
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double($size))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double($size))}]
       # the name is taken past those in use, since an earlier round may have given it
       set index 0
       while {[$block findInst [$driver getName]_slew[incr index]] ne "NULL"} {}
       set name [$driver getName]_slew$index
-      if {$source ne "" && abs($x - $source_x) + abs($y - $source_y) <= $source_distance + $reach} {
+      # A driver that is its source's only load, as a repeater behind its delay stages is, stretches no other
+      # pin's net.
+      if {$source ne "" && (abs($x - $source_x) + abs($y - $source_y) <= $source_distance + $reach
+          || [llength [[[clock_input $driver] getNet] getITerms]] == 2)} {
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
         foreach input [$driver getITerms] {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -262,9 +273,19 @@ proc repair_clock_pin_slew {limit_ps reach_um} {
           [[$iterm getInst] getName] $slew $name [[$copy getMaster] getName]]
       }
     }
+    # a driver whose every load took a copy, as a repeater with one far register does, is left with no load
+    # and goes
+    set driver_output [[clock_output $driver] getNet]
+    if {[llength [$driver_output getITerms]] == 1 && [llength [$driver_output getBTerms]] == 0} {
+      puts "eco: [$driver getName] drives nothing now and is removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $driver_output
+      incr emptied
+    }
   }
   return [format "eco: %d of %d register clock pins over %.1f ps of slew (up to %.1f ps); %d\
-    copies of their drivers and %d buffers placed beside them" $count $pins $limit_ps $worst $copies $buffers]
+    copies of their drivers and %d buffers placed beside them, %d drivers left with no load removed" $count \
+    $pins $limit_ps $worst $copies $buffers $emptied]
 }
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   source flow/macro_clock.tcl
