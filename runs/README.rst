@@ -774,6 +774,36 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
      - 14,352 after the detailed route's first pass (C15 14,531); not ended
      - 178,548 after the clock tree, with the tiles
      - `Clean build of the current RTL, again <c16_release_build.rst>`_
+   * - X1
+     - ``ccf_top``
+     - ``make signoff`` on a clean checkout of commit 5d066f6, on two other machines; only its failing items outside ``signoff/pending`` are known here
+     -
+     -
+     -
+     -
+     -
+     - core 257,110, die 259,370 (its record items)
+     - `Clean build of commit 5d066f6, and the items of run X1 <c17_release_build.rst>`_
+   * - C17
+     - ``ccf_tile``
+     - ``make -k signoff THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone of commit 5d066f6 with an empty build folder; as C12 through the clock tree, then a different detailed route
+     - -23.4 on the route's extraction; -13.9 on the final extraction
+     - -85.2 final
+     - +8.8 final
+     - 0
+     - 10,224 after the detailed route's first pass (C12 10,067); the repair's router stopped twice with DRT-1231, the third run ended with 0 markers
+     - 8,058, 59%
+     - `Clean build of commit 5d066f6, and the items of run X1 <c17_release_build.rst>`_
+   * - C17
+     - ``ccf_top``
+     - the same make, on C17's tile; in detailed route when recorded
+     - -164.2 at global route
+     - -583.4 at global route
+     - -10.5 at global route
+     - 0 on every layer
+     - not ended
+     - 178,589 after the clock tree, with the tiles
+     - `Clean build of commit 5d066f6, and the items of run X1 <c17_release_build.rst>`_
 
 The picture ``ccf_top_layout.png`` was drawn by ``flow/layout_boxes.py`` and
 ``flow/layout_image.py`` (width 1000) from the top of run C15 after detailed

@@ -32,7 +32,25 @@ corner. `runs/ccf_tile_layout.png` shows the routed tile, 117.83 x
 ## Status
 
 The design is not signed off, and release 1.0 is not declared. No top of
-the current RTL has been laid out to the end.
+the current RTL has been laid out to the end here.
+
+- Run X1 built commit 5d066f6 from a clean checkout and ran `make signoff`
+  on two other machines. Of its result only the items that failed outside
+  `signoff/pending` are known here, the same on both: the clock-pin slew
+  of `u_regs/tbl_we$_SDFF_PN0_` at TT, 110.48 ps against 60 ps in both
+  modes (1 of 4,739 register clock pins), and three record figures of the
+  top, the frame latency (61 cycles against 44 recorded) and the core and
+  die areas (about 257,110 and 259,370 um2 against 222,310 and 224,409). Its
+  other figures and its databases are not here.
+  - The record's three rows were written again from this tree
+    (`runs/c17_release_build.rst`).
+  - On the top's clock tree of run C17 that register, and a calibration
+    `partial_q` register, stand alone on the net of a clock repeater 102
+    and 123 um away. Each post-route repair round now gives a register
+    whose clock pin reads over 60 ps of slew at SS on its extraction a
+    copy of its driver, or a buffer, beside it (`ECO_CLOCK_SLEW`). That
+    step has run only on a tile's extraction, not on a top, so whether
+    the item now passes is not known.
 
 - Tile: the last finished layout of the tile is of the current RTL, run
   C12 at commit 2a55046, which runs C15 (commit 9855aa7) and C16 (commit
@@ -41,6 +59,11 @@ the current RTL has been laid out to the end.
   SS, hold +9.5 ps at FF, slew, DRC, LVS, IR, power and the record pass, and
   the mutants stand open on their row in `signoff/pending` (25 of 30 caught
   against a bar of 26).
+- Run C17 (commit 5d066f6) did not repeat that tile: its detailed route
+  differed (10,224 violations after the first pass against 10,067), its
+  repair's router stopped twice with DRT-1231 before a third run ended
+  clean, and its final extraction reads setup -13.9 ps at SS. So the
+  flow's tile is not the same on every run at a fixed thread count.
 - Top: run C15 (commit 9855aa7) built the top of the current RTL on that
   tile from an empty build folder through the first of the three
   post-route repair rounds. Global route had no overflow on any layer.
@@ -58,8 +81,9 @@ the current RTL has been laid out to the end.
 - Run C16 (commit 9cf63ed) built both levels again from an empty build
   folder. The tile repeated C12 and its sign-off read the same; the top
   read C15's figures through the clock tree and global route and had not
-  ended its detailed route when recorded, so C15 stays the top of the
-  current RTL that went furthest.
+  ended its detailed route when recorded. Run C17's top, on C17's tile,
+  was in global route when recorded. So C15 stays the top of the current
+  RTL that went furthest here.
 - The last finished layout of the top is that of run C9, at commit 0383fbf,
   on the tile before the exchange between tiles. It predates the RTL of
   commit 7404907 and so still has the three faults that it mends: an S seed
@@ -74,8 +98,8 @@ the current RTL has been laid out to the end.
 
 | target | required | current RTL (that of commit 7404907) | last finished top, before the mends |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15, C16); top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
-| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15, C16); top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15, C16), but -13.9 ps on the flow's final extraction in C17; top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
+| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15, C16), +8.8 ps on the flow's final extraction in C17; top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
 | scan shift mode (100 MHz) | setup and hold met | tile: sign-off's slack group passes in shift mode (C12); top not measured | flat +489.1 ps setup, +6.5 ps hold (C9) |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 (bench, `test=workload`, CI of this tree) | 1000 |
 | frame latency without backpressure | at most 96 cycles | full frames 61; frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2, commit 2a55046) | 44 (C5, sign-off record) |
@@ -92,7 +116,7 @@ the current RTL has been laid out to the end.
 | power over the workload's stream | reported | tile 3.37 mW at TT (C12); top not measured | top 132.59 mW at TT (C9) |
 | DRC, LVS | no error beyond a stock block's | tile clean (C12 sign-off); top not measured | top clean: DRC on 456 windows, LVS, 0 router markers (C9) |
 
-Runs and their commits: C12 2a55046 (tile), C15 9855aa7, C16 9cf63ed, M5 9855aa7, B2
+Runs and their commits: C12 2a55046 (tile), C15 9855aa7, C16 9cf63ed, C17 and X1 5d066f6, M5 9855aa7, B2
 2a55046, C9 0383fbf, C5 5646d4d, T4 9ccd43a, S1 f176d57; "CI of this tree"
 is `.ci/run` on a clean clone of commit 33e954a with an empty HOME (`ci:
 10 passed, 0 failed`); the commits after it change only documents and run
@@ -136,7 +160,9 @@ beside the top's build and then on the top, and runs the project's own
 checks below one at a time, beside the top's sign-off. From an empty build
 folder at eight threads, the tile of the current RTL took 1 h 57 min to
 its views and its sign-off 30 min beside the top on the machine of run
-C15, and 2 h 57 min and 37 min on the slower machine of run C16; on C15's,
+C15, and 2 h 57 min and 37 min on the slower machine of run C16 (4 h 14 min
+to the views in run C17 on that kind of machine, whose repair's router
+stopped twice with DRT-1231); on C15's,
 the top took 37 min from the tile's views to the start of its detailed
 route, which took 66 min, and the first repair round 75 min, while on
 C16's the detailed route's first pass alone took 51 min. A whole build of
