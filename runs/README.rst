@@ -787,9 +787,9 @@ flow's own reports uses its estimated or extracted parasitics; a figure from
    * - C17
      - ``ccf_tile``
      - ``make -k signoff THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone of commit 5d066f6 with an empty build folder; as C12 through the clock tree, then a different detailed route
-     - -23.4 on the route's extraction; -13.9 on the final extraction
+     - -23.4 on the route's extraction; -13.9 on the final extraction and in sign-off (slack and record failed)
      - -85.2 final
-     - +8.8 final
+     - +8.8 final, +9.8 in sign-off
      - 0
      - 10,224 after the detailed route's first pass (C12 10,067); the repair's router stopped twice with DRT-1231, the third run ended with 0 markers
      - 8,058, 59%

@@ -87,8 +87,16 @@ an access point; 2,507 and 1,914 s), and its third run ended with no
 marker (2,663 s). The final extraction reads setup -13.9 ps at SS (tns
 -85.2 ps) and hold +8.8 ps at FF, 8,058 um2; views at 04:13.
 
-The tile's sign-off ran beside the top's build, ``-j 6``; it had not
-ended when this record was written.
+The tile's sign-off ran beside the top's build, ``-j 6``, from 04:13 to
+04:51::
+
+    SIGNOFF FAIL ccf_tile (not signed off): 24 passed; failed: slack, record; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``slack`` failed on setup in func mode at SS, -13.9 ps from
+``u_capture/read_bank$_DFF_P_`` to ``u_seed_c/seed_first[10]$_DFF_P_/D``,
+14 of 9,597 endpoints missing by 85.2 ps in all; ``record`` on that setup
+slack against C12's +22.1 ps. Hold read +9.8 ps, power 3.366 mW; DRC, IR,
+power, clocks and gate-level simulation passed.
 
 The top's stages on that tile:
 

@@ -62,8 +62,10 @@ the current RTL has been laid out to the end here.
 - Run C17 (commit 5d066f6) did not repeat that tile: its detailed route
   differed (10,224 violations after the first pass against 10,067), its
   repair's router stopped twice with DRT-1231 before a third run ended
-  clean, and its final extraction reads setup -13.9 ps at SS. So the
-  flow's tile is not the same on every run at a fixed thread count.
+  clean, and its sign-off read `SIGNOFF FAIL ccf_tile (not signed off): 24
+  passed; failed: slack, record; open: mutants`, setup -13.9 ps at SS on
+  14 endpoints. So the flow's tile is not the same on every run at a fixed
+  thread count, and a clean build can give a tile that misses setup.
 - Top: run C15 (commit 9855aa7) built the top of the current RTL on that
   tile from an empty build folder through the first of the three
   post-route repair rounds. Global route had no overflow on any layer.
@@ -98,8 +100,8 @@ the current RTL has been laid out to the end here.
 
 | target | required | current RTL (that of commit 7404907) | last finished top, before the mends |
 |---|---|---|---|
-| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15, C16), but -13.9 ps on the flow's final extraction in C17; top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
-| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15, C16), +8.8 ps on the flow's final extraction in C17; top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
+| core clock at SS, setup | 941 ps, WNS >= 0 | tile +22.1 ps (C12, C15, C16), but -13.9 ps in C17's sign-off; top not finished: -41.7 ps on the extraction after the first repair round (C15) | top -191.6 ps, flat -181.8 ps (C9); top +20.4 ps, flat +10.9 ps (C5) |
+| hold at FF | WNS >= 0 | tile +9.5 ps (C12, C15, C16), +9.8 ps in C17's sign-off; top not finished: +14.7 ps on the extraction after the first repair round (C15) | top +13.1 ps, flat +6.5 ps (C9); top +15.4 ps, flat +6.5 ps (C5) |
 | scan shift mode (100 MHz) | setup and hold met | tile: sign-off's slack group passes in shift mode (C12); top not measured | flat +489.1 ps setup, +6.5 ps hold (C9) |
 | sustained input rate | 1000 beats per 1000 cycles | 1000 (bench, `test=workload`, CI of this tree) | 1000 |
 | frame latency without backpressure | at most 96 cycles | full frames 61; frames ended by an early `s_axis_tlast` 79, or 95 with 16 tiles (B2, commit 2a55046) | 44 (C5, sign-off record) |
