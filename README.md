@@ -52,9 +52,9 @@ the current RTL has been laid out to the end here.
     step has run only on a tile's extraction, not on a top, so whether
     the item now passes is not known.
 
-- Tile: the last finished layout of the tile is of the current RTL, run
-  C12 at commit 2a55046, which runs C15 (commit 9855aa7) and C16 (commit
-  9cf63ed) repeated exactly from an empty build folder. Its sign-off reads `SIGNOFF OPEN
+- Tile: run C12 at commit 2a55046 laid out the tile of the current RTL,
+  and runs C15 (commit 9855aa7) and C16 (commit 9cf63ed) repeated it
+  exactly from an empty build folder. Its sign-off reads `SIGNOFF OPEN
   ccf_tile (not signed off): 26 passed; open: mutants`: setup +22.1 ps at
   SS, hold +9.5 ps at FF, slew, DRC, LVS, IR, power and the record pass, and
   the mutants stand open on their row in `signoff/pending` (25 of 30 caught
