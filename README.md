@@ -86,7 +86,7 @@ the current RTL has been laid out to the end here.
   ended its detailed route when recorded. Run C17's top, on C17's tile,
   was in global route when recorded. So C15 stays the top of the current
   RTL that went furthest here.
-- The last finished layout of the top is that of run C9, at commit 0383fbf,
+- The last finished layout of the top here is that of run C9, at commit 0383fbf,
   on the tile before the exchange between tiles. It predates the RTL of
   commit 7404907 and so still has the three faults that it mends: an S seed
   on a tile border is paired only within its own tile; a write whose data
