@@ -11,7 +11,7 @@ PICTURE_WIDTH_ccf_tile := 500
 pictures: runs/ccf_tile_layout.png runs/ccf_top_layout.png
 
 # the final routed database of each level: the post-route repair's last round
-ROUTED_ccf_tile := build/ccf_tile/8_eco/round1/ccf_tile.odb
+ROUTED_ccf_tile := build/ccf_tile/8_eco/ccf_tile.odb
 ROUTED_ccf_top := build/ccf_top/8_eco3/ccf_top.odb
 define picture
 runs/$(1)_layout.png: $$(ROUTED_$(1)) flow/layout_boxes.py flow/layout_image.py

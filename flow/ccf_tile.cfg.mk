@@ -40,10 +40,12 @@ export ROUTE_ADJUSTMENT := 0.3
 export ROUTE_SETUP_MARGIN := 20
 export ROUTE_SLEW_MARGIN := 20
 
-# post-route repair on the extraction of the routed tile, in one round that routes again only the nets that
-# it changes: setup by sizing, then slew, capacitance and hold, each with a margin
+# post-route repair on the extraction of the routed tile, in two rounds that each route again only the nets
+# that they change: setup by sizing, then slew, capacitance and hold, each with a margin. The second round
+# repairs on the extraction of the first one's route, since the first round reads the nets that it adds on
+# no wire, and their route can cost tens of ps of setup (run C17: +22.9 ps read, -13.9 ps routed).
 export ECO_SCRIPT := flow/eco.tcl
-export ECO_ROUNDS := 1
+export ECO_ROUNDS := 2
 export ECO_ROUND1_KEEP_WIRES := 1
 export ECO_SETUP_MARGIN := 10
 export ECO_HOLD_MARGIN := 10

@@ -15,9 +15,9 @@ OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 BUILD := build/$(LEVEL)
 
 # the routed database that extraction, the views and sign-off read: the post-route repair's last round
-# where the level has a repair, the first of one round or the third of three
+# where the level has a repair, the first of one round, the second of two or the third of three
 ECO_ROUNDS ?= 3
-ECO_LAST := $(if $(filter 1,$(ECO_ROUNDS)),$(BUILD)/8_eco/round1/$(DESIGN).odb,$(BUILD)/8_eco3/$(DESIGN).odb)
+ECO_LAST := $(BUILD)/$(if $(filter 1,$(ECO_ROUNDS)),8_eco/round1,$(if $(filter 2,$(ECO_ROUNDS)),8_eco,8_eco3))/$(DESIGN).odb
 ROUTED_DB := $(if $(ECO_SCRIPT),$(ECO_LAST),$(BUILD)/8_route/$(DESIGN).odb)
 
 # kit views
@@ -164,7 +164,9 @@ $(BUILD)/8_route/$(DESIGN).odb: $(BUILD)/8_route/inputs.sha
 # router's patches, which the repair's database keeps where nets keep their wires. The first round counts
 # the macro clock trees again and repairs, and every signal net is routed again; the second round, on the
 # first one's extraction, splits long wires on the remaining critical paths with a smaller patch, whose
-# unchanged nets keep their wires. A level with ECO_ROUNDS 1 stops after the first round, and with
+# unchanged nets keep their wires; its hold margin is ECO_FINAL_HOLD_MARGIN, or the first round's where the
+# level sets none, and it splits no wire where ECO_SPLIT_LENGTH is unset. A level with ECO_ROUNDS 1 stops
+# after the first round, one with ECO_ROUNDS 2 after the second, and with
 # ECO_ROUND1_KEEP_WIRES set its first round routes only the nets that the patch changed. Each round ends with flow/eco_route.tcl, whose router runs in a session of
 # its own; a DRT-1231 stop (status 3) starts it again on the database that the stopped run wrote. The first
 # round has a target of its own, so that a build stopped in the second round resumes there.
@@ -201,7 +203,8 @@ $(BUILD)/8_eco/$(DESIGN).odb: $(BUILD)/8_eco/round1/$(DESIGN).odb
 	STAGE_DIR=$(@D)/extract1 INPUT_DB=$< CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) flow/final.tcl -log $(@D)/extract1/final.log
 	STAGE_DIR=$(@D) INPUT_DB=$< INPUT_SPEF=$(@D)/extract1/$(DESIGN).spef \
-	  HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) $(ECO_ENV) \
+	  HOLD_MARGIN=$(or $(ECO_FINAL_HOLD_MARGIN),$(ECO_HOLD_MARGIN)) ECO_KEEP_WIRES=1 ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) \
+	  $(ECO_ENV) \
 	  $(OPENROAD) $(ECO_SCRIPT) -log $(@D)/eco.log
 	$(call eco_route,$(@D)/$(DESIGN)_patch.odb,$(@D),1)
 

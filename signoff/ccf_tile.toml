@@ -52,7 +52,7 @@ reason = "the flow swaps every flop for its scan twin before placement and stitc
 
 [files]
 synth = "build/ccf_tile/1_synth/ccf_tile.v"
-odb = "build/ccf_tile/8_eco/round1/ccf_tile.odb"
+odb = "build/ccf_tile/8_eco/ccf_tile.odb"
 gds = "build/ccf_tile/9_final/ccf_tile.gds"
 
 # power over the sustained stream of the workload run, from its first accepted beat to its last

@@ -22,7 +22,7 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SUPPLY = ("POWER", "GROUND")
 
 parser = argparse.ArgumentParser(description="targets of the final layout that sign-off does not measure")
-parser.add_argument("tile", nargs="?", default=os.path.join(ROOT, "build/ccf_tile/8_eco/round1/ccf_tile.odb"))
+parser.add_argument("tile", nargs="?", default=os.path.join(ROOT, "build/ccf_tile/8_eco/ccf_tile.odb"))
 parser.add_argument("top", nargs="?", default=os.path.join(ROOT, "build/ccf_top/8_eco3/ccf_top.odb"))
 parser.add_argument("--aspect", type=float, default=1.6)
 parser.add_argument("--aspect-tolerance", type=float, default=1.0, help="percent")

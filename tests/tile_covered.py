@@ -188,7 +188,7 @@ def largest_change(own, covered, name):
 def main():
     parser = argparse.ArgumentParser(description="one tile timed alone and under the top's wires over it")
     parser.add_argument("--top", default="build/ccf_top/8_eco3/ccf_top.odb", help="routed top")
-    parser.add_argument("--tile", default="build/ccf_tile/8_eco/round1/ccf_tile.odb", help="routed tile")
+    parser.add_argument("--tile", default="build/ccf_tile/8_eco/ccf_tile.odb", help="routed tile")
     parser.add_argument("--tile-spef", default="build/ccf_tile/9_final/ccf_tile.spef", help="the tile's own extraction")
     parser.add_argument("--instance", default="", help="tile instance, else the one with the most top wire over it")
     parser.add_argument("--layers", default="M6 M7", help="the top's layers over the tiles")
