@@ -1177,6 +1177,14 @@ trees of their own: a root buffer beside the clock pin, a buffer under each
 tile row and beside each memory column, and a buffer at each macro's clock
 pin.
 
+The legalizer moves a leaf buffer of the tree builder off the tiles into the
+nearest channel, which need not be that of its registers. The registers of
+each leaf driver at the top are therefore grouped within 25 um, and every
+group but the one nearest the driver within 25 um, a register alone on the
+driver's net included, gets a copy of the driver beside it,
+fed from the driver's input, or a BUFx8 behind the driver where a copy would
+stand far from the driver's source; a driver left with no load is removed.
+
 The tree builder balances the clock gates' subtrees against the ungated
 tree only by whole delay buffers ahead of each gate, and the subtrees of the
 large gates are uneven, so the top's registers were clocked over a spread of
@@ -1233,7 +1241,11 @@ Post-route repair
 
 The top's routed database is repaired in three more rounds, as a stage of
 the flow (``make ccf_top-eco``, ``flow/eco.tcl``), each on parasitics extracted
-in a session of its own. The first round takes these steps:
+in a session of its own. The tile's is repaired in two rounds, the second on
+the extraction of the first one's route, each with steps 4 to 7 below at
+10 ps setup and hold margins and 10% slew and capacitance margins, without a
+wire limit, and each routing again only the nets that it changes. The first
+round of the top takes these steps:
 
 1. The macro clock trees are counted again. Each tile and memory takes the
    number of delay stages, added ahead of its own clock buffer or taken out,
@@ -1245,13 +1257,19 @@ in a session of its own. The first round takes these steps:
    from the earlier buffer of its own branch, below its clock gate and within
    80 um, that brings it nearest the mean, and an early one gets up to four
    BUFx4 delay stages of its own.
-3. ``repair_design`` with 20% slew and capacitance margins and the 150 um wire
+3. A register whose clock pin reads more than 60 ps of slew at SS
+   (``ECO_CLOCK_SLEW``) gets a copy of its leaf driver beside it, fed from the
+   driver's input, or a BUFx8 behind the driver where a copy would stretch by
+   over 25 um an input net that feeds other cells too; a driver left with no
+   load is removed. Every round of the top takes this step, and the tile's
+   rounds do not.
+4. ``repair_design`` with 20% slew and capacitance margins and the 150 um wire
    limit.
-4. Setup repair by sizing only, with scan_en held low and a 20 ps margin
+5. Setup repair by sizing only, with scan_en held low and a 20 ps margin
    (the resizer's buffering stops on routed nets, RSZ-0074), then hold repair
    with a 20 ps margin and scan_en free.
-5. Legal placement of the new and resized cells, every other cell locked.
-6. Global routing of the changed nets, then detailed routing of every signal
+6. Legal placement of the new and resized cells, every other cell locked.
+7. Global routing of the changed nets, then detailed routing of every signal
    net from its guides, and filler.
 
 The registers at ports are those whose data input an input port reaches, or

@@ -84,7 +84,10 @@ if {[llength $tiles] || [llength $memories]} {
 # Over the tiles there are no rows, so the legalizer moves a leaf buffer into the nearest channel, which is
 # often not the channel of its registers: broadcast column registers were driven across a whole tile row
 # (120 um, 200 ps of clock slew at TT). Each group of registers away from its driver gets a copy of the
-# driver beside it, fed from the driver's own input, so that the level count stays the same.
+# driver beside it, fed from the driver's own input, so that the level count stays the same. A register
+# alone on a net counts as a group of its own, since a repeater of the tree builder can end far from its only
+# register (u_regs/tbl_we, 102 um, and 110 ps of slew at sign-off, in run X1), and a driver left with no
+# load goes.
 proc register_pin {iterm} {
   return [expr {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
@@ -110,6 +113,7 @@ set ::clones 0
 set ::group_buffers 0
 set reach [expr {25 * $dbu}]
 set split_nets 0
+set removed_drivers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""
       || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
@@ -122,7 +126,7 @@ foreach net [$block getNets] {
       lappend points [list $x $y $iterm]
     }
   }
-  if {[llength $points] < 2} {
+  if {![llength $points]} {
     continue
   }
 
@@ -196,8 +200,14 @@ foreach net [$block getNets] {
     }
   }
   incr split_nets
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_drivers
+  }
 }
-puts "cts: $split_nets leaf nets split, [expr {$::clones - $::group_buffers}] driver copies and $::group_buffers group buffers"
+puts "cts: $split_nets leaf nets split, [expr {$::clones - $::group_buffers}] driver copies and $::group_buffers group buffers,\
+  $removed_drivers drivers left with no load removed"
 
 # constraints again, with port budgets from the built tree
 set ::clock_tree_built 1

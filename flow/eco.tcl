@@ -171,20 +171,16 @@ if {[setting_on ECO_PORT_REGISTERS]} {
 
 # registers' clock pins over a slew bound
 # Sign-off holds each register's clock pin to 60 ps of slew at TT, and the repair below leaves clock nets
-# alone. A register far from its leaf driver, which the clock stage's register rounds and the step above
-# allow (they take a register's clock from a buffer up to 80 um away), can be over it. With ECO_CLOCK_SLEW
-# set, each register whose clock pin reads more than that many ps of slew on this extraction, at the worse
-# of the two corners (the slow one, whose slew is larger than at TT), gets a copy of its leaf driver beside
-# it, fed from the driver's own input, so that its level count stays; where that would stretch by more
-# than reach_um an input net that feeds other cells too, it gets a BUFx8 of its own behind the driver
-# instead, one level deeper, as in the clock stage. Registers of one driver within reach_um of each other
-# share one, and a driver left with no load goes. On the top's clock tree of run C17 two register clock
-# pins read over 60 ps at TT on placement estimates, u_regs/tbl_we$_SDFF_PN0_ (73.3 ps) and a calibration
-# partial_q register (102.7 ps), each in a channel between two tiles and alone on the net of a repeater of
-# the clock nets 102 and 123 um away, behind a delay stage of its own (the clock stage splits only leaf
-# nets of two registers or more); the copy then takes the repeater's place beside the register. A pin whose
-# net changed in this round carries no wire yet, so the next round's extraction is where its slew is read,
-# and what the last round changes is read only by sign-off.
+# alone. A register far from its leaf driver can be over it: the clock stage's register rounds and the step
+# above take a register's clock from a buffer up to 80 um away, and a clock cell can move in legalization.
+# With ECO_CLOCK_SLEW set, each register whose clock pin reads more than that many ps of slew on this
+# extraction, at the worse of the two corners (the slow one, whose slew is larger than at TT), gets a copy
+# of its leaf driver beside it, fed from the driver's own input, so that its level count stays; where that
+# would stretch by more than reach_um an input net that feeds other cells too, it gets a BUFx8 of its own
+# behind the driver instead, one level deeper, as in the clock stage. Registers of one driver within
+# reach_um of each other share one, and a driver left with no load goes. A pin whose net changed in this
+# round carries no wire yet, so the next round's extraction is where its slew is read, and what the last
+# round changes is read only by sign-off.
 proc repair_clock_pin_slew {limit_ps reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -84,7 +84,7 @@ the current RTL has been laid out to the end here.
   folder. The tile repeated C12 and its sign-off read the same; the top
   read C15's figures through the clock tree and global route and had not
   ended its detailed route when recorded. Run C17's top, on C17's tile,
-  was in global route when recorded. So C15 stays the top of the current
+  had ended its global route and was in detailed route when recorded. So C15 stays the top of the current
   RTL that went furthest here.
 - The last finished layout of the top here is that of run C9, at commit 0383fbf,
   on the tile before the exchange between tiles. It predates the RTL of
@@ -150,8 +150,8 @@ and a half a level.
 The flow runs one level's stages with `make ccf_tile-STAGE` or
 `make ccf_top-STAGE` (synth, floorplan, pdn, global, place, cts, route,
 eco, final, gds, views, handoff). The eco stage, the post-route repair, runs
-in one round at the tile, where only the nets that it changes are routed
-again, and in three rounds at the top. Each stage saves a database under
+in two rounds at the tile, each routing again only the nets that it
+changes, and in three rounds at the top. Each stage saves a database under
 `build/LEVEL/` and reruns only when the content of its inputs changes. The
 top reads the routed tile's views. `make handoff` builds the GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under
